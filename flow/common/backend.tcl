@@ -109,3 +109,10 @@ proc report_timing {name reports} {
   close $stream
   report_clocks $name $reports
 }
+
+# the kit's delay cells, for hold repair only
+# Their names fall under the fractional drives that keep_out_of_repair bars. One HB4xp67 mends a shift path
+# that would take three or four BUFx2.
+proc free_delay_cells {} {
+  unset_dont_use [get_lib_cells HB*_ASAP7*]
+}

@@ -171,3 +171,313 @@ proc connect_chain {block chain cells} {
     odb::dbNet_destroy $tied
   }
 }
+
+# Chains in the order of the clock tree, once the tree is built
+# Stitched by location alone, a chain hops between clock-gate branches whose arrivals differ by up to 60 ps,
+# and between leaves whose own paths take the derates in full, and hold repair then strings buffers onto
+# thousands of shift paths. A domain's flops are taken leaf by leaf in the tree's order and cut into its
+# chains, each keeping its length.
+
+# the scan flop or output port that a net's shift data reaches, through buffers
+proc scan_successor {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+          lappend found [list block $iterm $net]
+        }
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm $net]
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "a shift path from [[lindex $nets 0] getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# a chain from its scan_in port: its flops, the net ahead of the first, and the load that takes the last one's data
+# A chain that runs through a hardened block is returned empty.
+proc trace_chain {block chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set flops {}
+  set head ""
+  while 1 {
+    lassign [scan_successor $net] kind pin reached
+    if {$kind eq "block"} {
+      return {}
+    }
+    if {$kind eq "port"} {
+      break
+    }
+    set inst [$pin getInst]
+    if {$head eq ""} {
+      set head [$pin getNet]
+    }
+    lappend flops $inst
+    set net [pin_net $inst QN]
+  }
+  if {$head eq ""} {
+    error "chain $chain holds no flop"
+  }
+  # the tail load: the port itself, or the first buffer on the way to it
+  set tail $pin
+  set last [pin_net [lindex $flops end] QN]
+  if {$reached ne $last} {
+    set tail ""
+    foreach iterm [$last getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {![catch {scan_successor [$output getNet]} result] && [lindex $result 0] eq "port"} {
+          set tail $iterm
+        }
+      }
+    }
+    if {$tail eq ""} {
+      error "chain $chain: no buffer leads from its last flop to its port"
+    }
+  }
+  list $flops $head $tail
+}
+
+proc clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+# nearest neighbour through entries {item x y ...}, from a point; returns the items in order and the last point
+proc nearest_walk {entries x y} {
+  set order {}
+  while {[llength $entries]} {
+    set best 0
+    set distance ""
+    set index 0
+    foreach entry $entries {
+      set here [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance eq "" || $here < $distance} {
+        set distance $here
+        set best $index
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lassign $entry item x y
+    lappend order $item
+  }
+  list $order $x $y
+}
+
+# the drivers on a clock net's way from its port, root first, through buffers, inverters and clock gates
+proc clock_ancestors {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set path [linsert $path 0 [$inst getName]]
+    set input ""
+    foreach pin {CLK A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set input [$inst findITerm $pin]
+        break
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# items {name x y arrival} in windows of arrival, latest first, by nearest neighbour within each window
+proc windowed_walk {items window x y} {
+  set items [lsort -real -decreasing -index 3 $items]
+  set order {}
+  while {[llength $items]} {
+    set top [lindex $items 0 3]
+    set count 0
+    foreach item $items {
+      if {[lindex $item 3] < $top - $window} break
+      incr count
+    }
+    lassign [nearest_walk [lrange $items 0 [expr {$count - 1}]] $x $y] names x y
+    lappend order {*}$names
+    set items [lrange $items $count end]
+  }
+  list $order $x $y
+}
+
+# A chain's flops in the order of the clock tree: the flops of one leaf together, and the leaves of one
+# buffer together, so that a shift path's launch and capture clocks part as late as they can and the
+# derates on the rest of the tree fall to reconvergence. At each branch point the subtrees go from the
+# latest mean clock arrival to the earliest, within the window by nearest neighbour.
+proc order_by_tree {flops window} {
+  set leaves [dict create]
+  foreach inst $flops {
+    set net [pin_net $inst CLK]
+    set key [concat [clock_ancestors $net] [list [$net getName]]]
+    dict lappend leaves $key $inst
+  }
+  # each flop's point and arrival, summed into every prefix of its leaf's path
+  set sums [dict create]
+  dict for {key insts} $leaves {
+    foreach inst $insts {
+      lassign [location $inst] -> x y
+      set arrival [clock_arrival $inst]
+      for {set depth 1} {$depth <= [llength $key]} {incr depth} {
+        set prefix [lrange $key 0 [expr {$depth - 1}]]
+        if {[dict exists $sums $prefix]} {
+          lassign [dict get $sums $prefix] n sx sy sa
+        } else {
+          lassign {0 0 0 0.0} n sx sy sa
+        }
+        dict set sums $prefix [list [expr {$n + 1}] [expr {$sx + $x}] [expr {$sy + $y}] [expr {$sa + $arrival}]]
+      }
+    }
+  }
+  set state [list {} "" ""]
+  walk_subtree {} $leaves $sums $window state
+  lindex $state 0
+}
+
+proc walk_subtree {prefix leaves sums window state_name} {
+  upvar $state_name state
+  lassign $state order x y
+  if {[dict exists $leaves $prefix]} {
+    if {$x eq ""} {
+      lassign [location [lindex [dict get $leaves $prefix] 0]] -> x y
+    }
+    lassign [nearest_walk [lmap inst [dict get $leaves $prefix] {location $inst}] $x $y] insts x y
+    lappend order {*}$insts
+    set state [list $order $x $y]
+    return
+  }
+  set depth [llength $prefix]
+  set children {}
+  dict for {key value} $sums {
+    if {[llength $key] == $depth + 1 && [lrange $key 0 end-1] eq $prefix} {
+      lassign $value n sx sy sa
+      lappend children [list $key [expr {$sx / $n}] [expr {$sy / $n}] [expr {$sa / $n}]]
+    }
+  }
+  if {$x eq ""} {
+    lassign [lindex [lsort -real -decreasing -index 3 $children] 0] -> x y
+  }
+  lassign [windowed_walk $children $window $x $y] keys
+  set state [list $order $x $y]
+  foreach key $keys {
+    walk_subtree $key $leaves $sums $window state
+  }
+}
+
+# Manhattan length of a chain's hops, in um
+proc chain_length {flops} {
+  set length 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    lassign [location $a] -> ax ay
+    lassign [location $b] -> bx by
+    set length [expr {$length + abs($ax - $bx) + abs($ay - $by)}]
+  }
+  ord::dbu_to_microns $length
+}
+
+# buffers left without a load, removed until none is left
+proc remove_idle_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [regexp {^clk(load|buf)} [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+      puts "idle buffer [$inst getName] removed"
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc restitch_by_tree {block window report} {
+  set stream [open $report w]
+  puts $stream "chain\tflops\tlength_before_um\tlength_after_um"
+  # the chains of each clock domain, south to north by their scan_in ports
+  set domains [dict create]
+  set traced [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set found [trace_chain $block $chain]
+    if {![llength $found]} continue
+    dict set traced $chain $found
+    set box [$bterm getBBox]
+    dict lappend domains [clock_root [lindex $found 0 0]] [list $chain [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  # each domain's flops in the order of its tree, cut into its chains with their lengths kept
+  dict for {root chains} $domains {
+    set chains [lmap entry [lsort -integer -index 1 $chains] {lindex $entry 0}]
+    set flops {}
+    foreach chain $chains {
+      lappend flops {*}[lindex [dict get $traced $chain] 0]
+    }
+    set order [order_by_tree $flops $window]
+    set first 0
+    foreach chain $chains {
+      lassign [dict get $traced $chain] old head tail
+      set cells [lrange $order $first [expr {$first + [llength $old] - 1}]]
+      incr first [llength $old]
+      foreach inst $old {
+        [$inst findITerm SI] disconnect
+      }
+      dict set traced $chain [list $old $head $tail $cells]
+    }
+  }
+  dict for {chain entry} $traced {
+    lassign $entry old head tail cells
+    set net $head
+    foreach inst $cells {
+      [$inst findITerm SI] connect $net
+      set net [pin_net $inst QN]
+    }
+    $tail disconnect
+    $tail connect $net
+    puts $stream [format "%d\t%d\t%.1f\t%.1f" $chain [llength $cells] [chain_length $old] [chain_length $cells]]
+  }
+  set removed [remove_idle_buffers $block]
+  puts $stream "buffers removed $removed"
+  close $stream
+  # own nets of flops whose output now feeds nothing
+  foreach net [$block getNets] {
+    if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      [lindex [$net getITerms] 0] disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  dict size $traced
+}

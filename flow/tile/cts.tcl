@@ -3,6 +3,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/floorplan.tcl
 source flow/common/backend.tcl
+source flow/common/scan.tcl
 
 read_stage $vts $macros $build/5_place.odb $sdc
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -44,20 +45,11 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_timing 6_cts_tree $reports
 
-# setup and hold at both corners
-# Most hold misses are scan shift paths with no logic between the flops. Some 5,000 of them lie within
-# 10 ps of the bound at the fast corner, so the margin is kept small and the buffer budget raised.
-set setup_margin 5
-set hold_margin 4
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 85
-detailed_placement
-check_legal
-global_connect
-check_supplies
-check_constraints
-
-estimate_parasitics -placement
-report_timing 6_cts $reports
-save_picture $reports/6_cts.png
-write_stage $build/6_cts.odb
+# chains restitched in the order of the clock tree
+# With the window wider than the tree's spread, the subtrees at each branch follow the nearest neighbour.
+# On the tile (run T5) this left 224 shift paths within 4 ps of hold at the fast corner, against 4,846 for
+# chains stitched by location, for 61 mm of shift wire against 25.
+# The repair that follows runs in a session of its own: in this one, repair_design crashed on the edited netlist.
+set restitched [restitch_by_tree $block 1000 $reports/6_cts.scan.rpt]
+puts "$restitched chains restitched in the order of the clock tree"
+write_stage $build/6_cts_tree.odb

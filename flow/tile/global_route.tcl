@@ -22,6 +22,7 @@ set setup_margin 0
 set hold_margin 4
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 85
 global_route -start_incremental
 detailed_placement

@@ -49,9 +49,9 @@ place-tile: scan-tile
 
 cts-tile: place-tile
 	@$(STAGE) --name cts-tile --stamp $(TILE_BUILD)/6_cts.hash --log $(TILE_BUILD)/logs/6_cts.log \
-		--inputs $(TILE_BUILD)/5_place.odb $(TILE_BACKEND) flow/tile/cts.tcl \
+		--inputs $(TILE_BUILD)/5_place.odb $(TILE_BACKEND) flow/common/scan.tcl flow/tile/cts.tcl flow/tile/cts_repair.tcl \
 		--outputs $(TILE_BUILD)/6_cts.odb -- \
-		$(TILE_OPENROAD) flow/tile/cts.tcl
+		sh -c '$(TILE_OPENROAD) flow/tile/cts.tcl && $(TILE_OPENROAD) flow/tile/cts_repair.tcl'
 
 global-route-tile: cts-tile
 	@$(STAGE) --name global-route-tile --stamp $(TILE_BUILD)/7_global_route.hash --log $(TILE_BUILD)/logs/7_global_route.log \
