@@ -112,6 +112,9 @@ FLAT_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(FLAT_BUILD)/vjet_top
 FLAT_TILE_NETLIST ?= $(or $(wildcard $(TILE_BUILD)/final.v),$(FLAT_BUILD)/vjet_tile.v)
 FLAT_TOP_SPEF_DIR ?= $(TOP_BUILD)
 FLAT_TILE_SPEF_DIR ?= $(TILE_BUILD)
+# the final stages write final_CORNER.spef at the top and vjet_tile_CORNER.spef with the tile's views
+FLAT_TOP_SPEF_PREFIX ?= final_
+FLAT_TILE_SPEF_PREFIX ?= vjet_tile_
 
 $(FLAT_BUILD)/vjet_top.v: $(TOP_BUILD)/final.odb checks/scan_shift/write_netlist.tcl
 	mkdir -p $(@D)
@@ -133,7 +136,8 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/vjet_top_$$mode.sdc \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$$corner.spef \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(FLAT_TOP_SPEF_PREFIX)$$corner.spef \
+	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$(FLAT_TILE_SPEF_PREFIX)$$corner.spef \
 	FLAT_REPORT=$(FLAT_BUILD)/$*/report \
 	FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) TMPDIR=/tmp timeout 1800 $(CHECK_STA) checks/flat_timing/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
 	status=$$?; grep -E "^(flat timing|drivers|Error)" $(FLAT_BUILD)/$*.log; \
@@ -155,7 +159,8 @@ check-flat-timing-estimate: $(FLAT_ESTIMATE_TILE_ODB) $(FLAT_ESTIMATE_TOP_ODB)
 	$(call FLAT_ESTIMATE,top,$(FLAT_ESTIMATE_TOP_ODB),$(TILE_BUILD)/vjet_tile_typical.lib)
 	$(CHECK_MAKE) check-flat-timing FLAT_BUILD=$(FLAT_ESTIMATE_BUILD)/timing FLAT_IDEAL_CLOCKS=1 \
 		FLAT_TOP_NETLIST=$(FLAT_ESTIMATE_BUILD)/top/vjet_top.v FLAT_TILE_NETLIST=$(FLAT_ESTIMATE_BUILD)/tile/vjet_tile.v \
-		FLAT_TOP_SPEF_DIR=$(FLAT_ESTIMATE_BUILD)/top FLAT_TILE_SPEF_DIR=$(FLAT_ESTIMATE_BUILD)/tile
+		FLAT_TOP_SPEF_DIR=$(FLAT_ESTIMATE_BUILD)/top FLAT_TILE_SPEF_DIR=$(FLAT_ESTIMATE_BUILD)/tile \
+		FLAT_TOP_SPEF_PREFIX= FLAT_TILE_SPEF_PREFIX=
 
 # bad inputs
 # Each case must make its check fail, so the target fails when a check passes on it.

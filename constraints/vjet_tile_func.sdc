@@ -45,3 +45,8 @@ set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan ports carry shift data only. In func mode scan_en is low, so no flop takes its scan input, and
+# nothing reads scan_out (specification, section Scan); their setup is timed in shift mode, with the shift budget.
+set_false_path -setup -from [get_ports scan_in*]
+# the same for the chain outputs, whose hold stays timed
+set_false_path -setup -to [get_ports scan_out*]

@@ -73,6 +73,13 @@ set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clo
 # hold stays at the launching edge for the same two inputs
 set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
 
+# The scan ports carry shift data only: in func mode no flop takes its scan input and nothing reads scan_out, and in
+# shift mode, at 10 ns, their budgets leave 7 ns (specification, section Scan). Their setup is left to the sign-off
+# shift mode, so that repair does not buffer the chains' long port wires for a 1 GHz budget that they never see.
+set_false_path -setup -from [get_ports scan_in*]
+# the same for the chain outputs, whose hold stays timed
+set_false_path -setup -to [get_ports scan_out*]
+
 # core reset
 # rst_n is asynchronous and enters a two-stage synchronizer at the hub, so it gets a bound of one core period in place of a budget.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

@@ -62,6 +62,12 @@ set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max 500 [get_ports "scan_out\[$fabric_chain\]"]
 set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
+# The scan ports carry shift data only. In func mode scan_en is low, so no flop takes its scan input, and
+# nothing reads scan_out (specification, section Scan); their setup is timed in shift mode, with the shift budget.
+set_false_path -setup -from [get_ports scan_in*]
+# the same for the chain outputs, whose hold stays timed
+set_false_path -setup -to [get_ports scan_out*]
+
 # core reset
 # rst_n is asynchronous and enters a two-stage synchronizer at the hub, so it gets a bound of one core period in place of a budget.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

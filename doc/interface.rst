@@ -50,7 +50,7 @@ ahb_hrdata[31:0]       out    hclk   read data
 scan_en                in            scan shift enable, low in functional mode
 test_mode              in            test mode, low in functional mode
 scan_in[K-1:0]         in            scan chain inputs
-scan_out[K-1:0]        out           scan chain outputs
+scan_out[K-1:0]        out           scan chain outputs, read in shift mode only
 =====================  =====  =====  =========================================================
 
 ``K`` is eight times the tile's chain count plus the hub's chain count. Chain
@@ -92,7 +92,7 @@ stat_drop_overflow[1:0]    out    one bit for each candidate dropped outside the
 scan_en                    in     scan shift enable
 test_mode                  in     test mode
 scan_in[C-1:0]             in     scan chain inputs
-scan_out[C-1:0]            out    scan chain outputs
+scan_out[C-1:0]            out    scan chain outputs, read in shift mode only
 =========================  =====  ==============================================================
 
 ``tjet_pop`` is high for one cycle per entry. After the tile samples it high

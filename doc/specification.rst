@@ -423,6 +423,13 @@ up, fixed from the first synthesis: 25 chains of 444 flops in each tile, and
 shift cycle of 10 ns, so their fan-out trees are given ten core cycles during
 implementation. Sign-off holds both at their functional value by case analysis
 in ``func`` and times them at 10 ns in ``shift``.
+The scan ports carry shift data only: in ``func`` no flop takes its scan input,
+since ``scan_en`` is low, and nothing reads ``scan_out``. Their setup is
+therefore timed in ``shift`` alone, with the shift budget of 3 ns each way,
+and ``func`` keeps only their hold checks. The top's flow constraints do the
+same, so that repair does not buffer the chains' port wires for a 1 GHz budget
+that they never see; the tile's flow constraints still give its scan ports the
+functional budget, which the tile meets.
 
 Modes
 ~~~~~

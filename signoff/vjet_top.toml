@@ -1,4 +1,5 @@
-include = "signoff/vjet_top.limits.toml"
+# the feed points are generated from the grid stage's bump list (flow/top/power_sources.py)
+include = ["signoff/vjet_top.limits.toml", "signoff/vjet_top_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -37,3 +38,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[rebuilt]]
+committed = "signoff/vjet_top_power.toml"
+built = "build/vjet_top/power_sources.toml"

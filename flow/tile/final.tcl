@@ -4,7 +4,7 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 
 read_timing_views $vts $macros
-read_db $build/8_route.odb
+read_db $build/8_eco.odb
 source $platform/setRC.tcl
 
 # database, layout and netlist ahead of extraction, which drops the router's patches

@@ -12,7 +12,7 @@ TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/vjet_tile/base
 TILE_OPENROAD := openroad -exit -no_init -threads 6
 TILE_BACKEND := $(TILE_COMMON) flow/common/checks.tcl flow/common/floorplan.tcl flow/common/backend.tcl
 
-.PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile early-tile clean-tile
+.PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile global-route-tile route-tile eco-tile final-tile views-tile early-tile clean-tile
 
 tile: views-tile
 
@@ -65,15 +65,22 @@ route-tile: global-route-tile
 		--outputs $(TILE_BUILD)/8_route.odb -- \
 		$(TILE_OPENROAD) flow/tile/route.tcl
 
+# one ECO round where the extracted timing misses; the database passes unchanged where it meets
+eco-tile: route-tile
+	@$(STAGE) --name eco-tile --stamp $(TILE_BUILD)/8_eco.hash --log $(TILE_BUILD)/logs/8_eco.log \
+		--inputs $(TILE_BUILD)/8_route.odb $(TILE_BACKEND) flow/common/eco.tcl flow/tile/eco.tcl \
+		--outputs $(TILE_BUILD)/8_eco.odb -- \
+		$(TILE_OPENROAD) flow/tile/eco.tcl
+
 # the kit has no layout of the bank, so it streams as an empty cell and sign-off takes it as a black box
 TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TILE_PLATFORM)/lef/fakeram_256x64.lef
 TILE_GDS := $(foreach vt,L R,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-final-tile: route-tile
+final-tile: eco-tile
 	@$(STAGE) --name final-tile --stamp $(TILE_BUILD)/9_final.hash --log $(TILE_BUILD)/logs/9_final.log \
-		--inputs $(TILE_BUILD)/8_route.odb $(TILE_BACKEND) flow/tile/final.tcl \
+		--inputs $(TILE_BUILD)/8_eco.odb $(TILE_BACKEND) flow/tile/final.tcl \
 		--outputs $(foreach file,final.odb final.def final.v final.sdc final.spef final.gds,$(TILE_BUILD)/$(file)) -- \
 		sh -c '$(TILE_OPENROAD) flow/tile/final.tcl && \
 			python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \

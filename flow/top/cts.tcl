@@ -2,6 +2,7 @@ set start_db $::env(TOP_BUILD)/5_place.odb
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/backend.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/../common/scan.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_wire_rc -clock -layer $clock_rc_layer
@@ -64,16 +65,9 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 report_timing 6_cts_tree $reports
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-detailed_placement
-optimize_mirroring
-global_connect
-check_legal
-check_supplies
-check_constraints
-
-estimate_parasitics -placement
-report_timing 6_cts $reports
-save_picture $reports/6_cts.png
-write_stage $build/6_cts.odb
+# The hub's chains restitched in the order of the clock tree, each domain's flops cut into its chains
+# with their lengths kept; the subtrees at each branch follow the nearest neighbour. The repair runs in a session of its own: in this one, repair_design crashed on the
+# edited netlist.
+set restitched [restitch_by_tree $block 1000 $reports/6_cts.scan.rpt]
+puts "$restitched chains restitched in the order of the clock tree"
+write_stage $build/6_cts_tree.odb

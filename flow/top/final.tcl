@@ -4,7 +4,8 @@ source $flow_dir/../common/backend.tcl
 source $flow_dir/../common/checks.tcl
 
 # fill
-filler_placement [lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [lindex $vts 0]}]
+# Only filler: decap cells added after routing can break spacing to the wires, so the settings' decap is left out.
+filler_placement [lmap cell [lsearch -all -inline -not $fill_cells DECAP*] {format %s_ASAP7_75t_%s $cell [lindex $vts 0]}]
 global_connect
 check_legal
 check_supplies

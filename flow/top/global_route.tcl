@@ -13,6 +13,7 @@ estimate_parasitics -global_routing
 report_timing 7_groute_first $reports
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
 # the nets that repair changed, rerouted after legalization

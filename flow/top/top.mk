@@ -2,12 +2,18 @@ TOP_BUILD ?= $(BUILD)/vjet_top
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
 TOP_SDC ?= constraints/vjet_top_flow.sdc
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
+# Synthesis and placement read the early views of the placed tile, whose outline, pins and blockages are the
+# routed tile's; the clock tree and every later stage read the routed tile's views.
+TOP_TILE_EARLY ?= $(BUILD)/vjet_tile/placed
 TOP_TILE_VIEWS ?= $(BUILD)/vjet_tile
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/vjet_tile.lef
 TOP_TILE_LIB_SLOW ?= $(TOP_TILE_VIEWS)/vjet_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TOP_TILE_VIEWS)/vjet_tile_fast.lib
 TOP_TILE_LIB_TYPICAL ?= $(TOP_TILE_VIEWS)/vjet_tile_typical.lib
-TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+TOP_TILE_VIEW_FILES = $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+TOP_EARLY_FILES = $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast.lib,$(TOP_TILE_EARLY)/$(file))
+TOP_EARLY_ENV = env TOP_TILE_LEF=$(TOP_TILE_EARLY)/vjet_tile.lef TOP_TILE_LIB_SLOW=$(TOP_TILE_EARLY)/vjet_tile_slow.lib \
+	TOP_TILE_LIB_FAST=$(TOP_TILE_EARLY)/vjet_tile_fast.lib
 TOP_COMMON := flow/common/stage.py flow/common/setup.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB_FAST TOP_TILE_LIB_TYPICAL
 
@@ -15,51 +21,60 @@ export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB
 TOP_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk ROOT=$(ROOT) \
 	WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=4 \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
-	TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_LIB_SLOW)) \
+	TOP_TILE_LEF=$(abspath $(TOP_TILE_EARLY)/vjet_tile.lef) TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_EARLY)/vjet_tile_slow.lib) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/vjet_top/base
 
-.PHONY: top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top route-top final-top gds-top \
+.PHONY: top synth-top floorplan-top pdn-top power-sources-top scan-top place-top cts-top groute-top route-top final-top gds-top \
 	views-top timing-top check-top early-top clean-top
 
 top: gds-top views-top
 
-synth-top:
+# the top starts from the placed tile's early views, and its tree waits for the routed tile's views
+synth-top: abstract-tile
 	$(STAGE) --name synth-top --stamp $(TOP_BUILD)/1_synth.hash --log $(TOP_BUILD)/logs/1_synth.log \
-		--inputs $(TOP_RTL) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) flow/top/config.mk flow/top/top.mk $(TOP_SDC) \
+		--inputs $(TOP_RTL) $(TOP_TILE_EARLY)/vjet_tile.lef $(TOP_TILE_EARLY)/vjet_tile_slow.lib flow/top/config.mk flow/top/top.mk $(TOP_SDC) \
 		--outputs $(TOP_NETLIST) -- \
 		sh -c '$(TOP_SYNTH) clean_synth synth && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_NETLIST) && \
 			cp $(TOP_BUILD)/orfs/reports/asap7/vjet_top/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat'
 
 floorplan-top: synth-top
 	$(STAGE) --name floorplan-top --stamp $(TOP_BUILD)/2_floorplan.hash --log $(TOP_BUILD)/logs/2_floorplan.log \
-		--inputs $(TOP_NETLIST) $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/floorplan.tcl \
+		--inputs $(TOP_NETLIST) $(TOP_EARLY_FILES) $(TOP_COMMON) flow/top/floorplan.tcl \
 		--outputs $(TOP_BUILD)/2_floorplan.odb -- \
-		$(OPENROAD) flow/top/floorplan.tcl
+		$(TOP_EARLY_ENV) $(OPENROAD) flow/top/floorplan.tcl
 
 pdn-top: floorplan-top
 	$(STAGE) --name pdn-top --stamp $(TOP_BUILD)/3_pdn.hash --log $(TOP_BUILD)/logs/3_pdn.log \
-		--inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/pdn.tcl \
+		--inputs $(TOP_BUILD)/2_floorplan.odb $(TOP_EARLY_FILES) $(TOP_COMMON) flow/top/pdn.tcl \
 		--outputs $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/bumps.csv -- \
-		$(OPENROAD) flow/top/pdn.tcl
+		$(TOP_EARLY_ENV) $(OPENROAD) flow/top/pdn.tcl
+
+# sign-off's feed points, one a bump, from the grid stage's bump list; signoff/vjet_top_power.toml is the committed copy
+power-sources-top: pdn-top
+	$(STAGE) --name power-sources-top --stamp $(TOP_BUILD)/3_power_sources.hash --log $(TOP_BUILD)/logs/3_power_sources.log \
+		--inputs $(TOP_BUILD)/bumps.csv flow/top/power_sources.py \
+		--outputs $(TOP_BUILD)/power_sources.toml -- \
+		python3 flow/top/power_sources.py $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/power_sources.toml
 
 scan-top: pdn-top
 	$(STAGE) --name scan-top --stamp $(TOP_BUILD)/4_scan.hash --log $(TOP_BUILD)/logs/4_scan.log \
-		--inputs $(TOP_BUILD)/3_pdn.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/scan.tcl flow/top/ports.tcl flow/common/scan.tcl \
+		--inputs $(TOP_BUILD)/3_pdn.odb $(TOP_EARLY_FILES) $(TOP_COMMON) flow/top/scan.tcl flow/top/ports.tcl flow/common/scan.tcl \
 		--outputs $(TOP_BUILD)/4_scan.odb -- \
-		$(OPENROAD) flow/top/scan.tcl
+		$(TOP_EARLY_ENV) $(OPENROAD) flow/top/scan.tcl
 
 place-top: scan-top
 	$(STAGE) --name place-top --stamp $(TOP_BUILD)/5_place.hash --log $(TOP_BUILD)/logs/5_place.log \
-		--inputs $(TOP_BUILD)/4_scan.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/place.tcl flow/common/checks.tcl \
+		--inputs $(TOP_BUILD)/4_scan.odb $(TOP_EARLY_FILES) $(TOP_COMMON) flow/top/place.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/5_place.odb -- \
-		$(OPENROAD) flow/top/place.tcl
+		$(TOP_EARLY_ENV) $(OPENROAD) flow/top/place.tcl
 
-cts-top: place-top
+cts-top: place-top views-tile
 	$(STAGE) --name cts-top --stamp $(TOP_BUILD)/6_cts.hash --log $(TOP_BUILD)/logs/6_cts.log \
-		--inputs $(TOP_BUILD)/5_place.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/cts.tcl flow/common/backend.tcl flow/common/checks.tcl \
+		--inputs $(TOP_BUILD)/5_place.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/cts.tcl flow/top/cts_repair.tcl \
+			flow/common/backend.tcl flow/common/checks.tcl flow/common/scan.tcl \
 		--outputs $(TOP_BUILD)/6_cts.odb -- \
-		$(OPENROAD) flow/top/cts.tcl
+		sh -c '$(OPENROAD) flow/top/cts.tcl && $(OPENROAD) flow/top/cts_repair.tcl'
 
 groute-top: cts-top
 	$(STAGE) --name groute-top --stamp $(TOP_BUILD)/7_groute.hash --log $(TOP_BUILD)/logs/7_groute.log \

@@ -1,0 +1,33 @@
+source flow/tile/settings.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/common/backend.tcl
+source flow/common/eco.tcl
+
+# the routed tile timed on its extracted parasitics, and repaired by one ECO round where it misses
+read_timing_views $vts $macros
+read_db $build/8_route.odb
+keep_out_of_repair
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_wire_rc -clock -layer M5
+extract_corners $build/8_route.spef {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_route.spef
+}
+report_timing 8_eco_before $reports
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "extracted: setup $setup ps, hold $hold ps"
+if {$setup < 0 || $hold < 0} {
+  set fill [lmap cell {FILLERxp5 FILLER} {string cat $cell _ASAP7_75t_ [lindex $vts 0]}]
+  eco_round $build/8_route.spef {slow fast} 3 3 $fill
+  check_legal
+  check_supplies
+  extract_corners $build/8_eco.spef {slow fast}
+  report_timing 8_eco $reports
+}
+write_stage $build/8_eco.odb
