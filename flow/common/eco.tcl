@@ -6,8 +6,8 @@ proc net_pins {net} {
 }
 
 # One ECO round on a routed database, timed on its extracted parasitics
-# Fillers come out, repair runs on the extracted timing, new and moved cells are legalized, the wires of every
-# net whose pins were touched are destroyed and routed again, and the rows are filled once more. Unchanged
+# Fillers come out (where there are any), repair runs on the extracted timing, new and moved cells are legalized, the wires of every
+# net whose pins were touched are destroyed and routed again, and the rows are filled again where a filler list is given. Unchanged
 # cells are locked while the new ones are legalized, so that only new and resized cells move.
 proc eco_round {spef corners setup_margin hold_margin fill_cells} {
   set block [ord::get_db_block]
@@ -65,7 +65,17 @@ proc eco_round {spef corners setup_margin hold_margin fill_cells} {
   puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
   global_route -end_incremental
   detailed_route -verbose 1
-  filler_placement $fill_cells
+  if {[llength $fill_cells]} {
+    filler_placement $fill_cells
+  }
   global_connect
   return $changed
+}
+
+# markers in a detailed-route report, which fails when the report is missing
+proc drt_markers {path} {
+  set stream [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
 }

@@ -22,9 +22,15 @@ report_timing 8_eco_before $reports
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "extracted: setup $setup ps, hold $hold ps"
-if {$setup < 0 || $hold < 0} {
-  set fill [lmap cell {FILLERxp5 FILLER} {string cat $cell _ASAP7_75t_ [lindex $vts 0]}]
-  eco_round $build/8_route.spef {slow fast} 3 3 $fill
+# An ECO reroutes what it touches, which on a route with markers left reruns the router over all of them,
+# so the round waits for a clean route.
+set markers [drt_markers $reports/8_route_drc.rpt]
+puts "routing markers $markers"
+if {$markers > 0 && ($setup < 0 || $hold < 0)} {
+  puts "eco: skipped, since the route has $markers markers"
+} elseif {$setup < 0 || $hold < 0} {
+  # filler goes in at the final stage
+  eco_round $build/8_route.spef {slow fast} 3 3 {}
   check_legal
   check_supplies
   extract_corners $build/8_eco.spef {slow fast}

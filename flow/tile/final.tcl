@@ -7,6 +7,13 @@ read_timing_views $vts $macros
 read_db $build/8_eco.odb
 source $platform/setRC.tcl
 
+# fill every row, taps kept, with each Vt's filler for the rows of its implant
+# Decap is left out, since cells added after routing can break spacing to the wires.
+filler_placement [concat {*}[lmap vt $vts {lmap cell {FILLERxp5 FILLER} {string cat $cell _ASAP7_75t_ $vt}}]]
+global_connect
+check_legal
+check_supplies
+
 # database, layout and netlist ahead of extraction, which drops the router's patches
 write_stage $build/final.odb
 write_def $build/final.def

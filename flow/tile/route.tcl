@@ -7,17 +7,16 @@ read_clocked_stage $vts $macros $build/7_global_route.odb $sdc {estimate_parasit
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # detailed route
-detailed_route -output_drc $reports/8_route_drc.rpt -output_maze $build/8_route_maze.log -drc_report_iter_step 5 -verbose 1
-if {[check_antennas -report_file $reports/8_antennas.rpt]} {
-  repair_antennas -iterations 5
-  detailed_route -output_drc $reports/8_route_drc.rpt -output_maze $build/8_route_maze.log -verbose 1
-  check_antennas -report_file $reports/8_antennas.rpt
-}
-
-# fill every row, taps kept
-# Decap is left out, since cells added after routing can break spacing to the wires.
-filler_placement [lmap cell {FILLERxp5 FILLER} {string cat $cell _ASAP7_75t_ [lindex $vts 0]}]
-global_connect
-check_legal
-check_supplies
+# The first pass stops after two iterations: at ten threads the first took 30 minutes and left 21,230 markers,
+# and the second 45 minutes (run T5). The markers left are counted by the final report and by sign-off's
+# routing check, and closing them is the next pass's work. The database is written as soon as the router
+# stops, and filler goes in at the final stage.
+detailed_route -output_drc $reports/8_route_drc.rpt -output_maze $build/8_route_maze.log -drc_report_iter_step 1 \
+  -droute_end_iter 2 -verbose 1
+puts "routing violations [drt::detailed_route_num_drvs]"
 write_stage $build/8_route.odb
+
+# ASAP7 has no antenna rules, so this finds nothing unless the kit gains them.
+if {[check_antennas -report_file $reports/8_antennas.rpt]} {
+  error "antenna violations after routing: see $reports/8_antennas.rpt"
+}

@@ -10,6 +10,8 @@ TILE_SYNTH := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk 
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/vjet_tile/base
 TILE_OPENROAD := openroad -exit -no_init -threads 6
+# detailed routing takes most of the machine
+TILE_ROUTE_OPENROAD := openroad -exit -no_init -threads 12
 TILE_BACKEND := $(TILE_COMMON) flow/common/checks.tcl flow/common/floorplan.tcl flow/common/backend.tcl
 
 .PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile global-route-tile route-tile eco-tile final-tile views-tile early-tile clean-tile
@@ -63,7 +65,7 @@ route-tile: global-route-tile
 	@$(STAGE) --name route-tile --stamp $(TILE_BUILD)/8_route.hash --log $(TILE_BUILD)/logs/8_route.log \
 		--inputs $(TILE_BUILD)/7_global_route.odb $(TILE_BACKEND) flow/tile/route.tcl \
 		--outputs $(TILE_BUILD)/8_route.odb -- \
-		$(TILE_OPENROAD) flow/tile/route.tcl
+		$(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
 
 # one ECO round where the extracted timing misses; the database passes unchanged where it meets
 eco-tile: route-tile

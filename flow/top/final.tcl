@@ -5,7 +5,8 @@ source $flow_dir/../common/checks.tcl
 
 # fill
 # Only filler: decap cells added after routing can break spacing to the wires, so the settings' decap is left out.
-filler_placement [lmap cell [lsearch -all -inline -not $fill_cells DECAP*] {format %s_ASAP7_75t_%s $cell [lindex $vts 0]}]
+# Each Vt's filler goes on the rows of its implant.
+filler_placement [concat {*}[lmap vt $vts {lmap cell [lsearch -all -inline -not $fill_cells DECAP*] {format %s_ASAP7_75t_%s $cell $vt}}]]
 global_connect
 check_legal
 check_supplies

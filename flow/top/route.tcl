@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/backend.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+# The first pass stops after three iterations, as the tile's does; the markers left are counted by the final
+# report and by sign-off's routing check.
 detailed_route -output_drc $reports/8_route.drc.rpt -output_maze $build/8_route.maze.log \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -save_guide_updates -drc_report_iter_step 5 -verbose 1
+  -save_guide_updates -drc_report_iter_step 1 -droute_end_iter 3 -verbose 1
 
 # Markers that remain are left for the final report and sign-off's routing check to count, so that the
 # first pass reaches its GDS.

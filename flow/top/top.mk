@@ -14,6 +14,8 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 TOP_EARLY_FILES = $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast.lib,$(TOP_TILE_EARLY)/$(file))
 TOP_EARLY_ENV = env TOP_TILE_LEF=$(TOP_TILE_EARLY)/vjet_tile.lef TOP_TILE_LIB_SLOW=$(TOP_TILE_EARLY)/vjet_tile_slow.lib \
 	TOP_TILE_LIB_FAST=$(TOP_TILE_EARLY)/vjet_tile_fast.lib
+# detailed routing shares the machine with the tile's
+TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 5
 TOP_COMMON := flow/common/stage.py flow/common/setup.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB_FAST TOP_TILE_LIB_TYPICAL
 
@@ -86,7 +88,7 @@ route-top: groute-top
 	$(STAGE) --name route-top --stamp $(TOP_BUILD)/8_route.hash --log $(TOP_BUILD)/logs/8_route.log \
 		--inputs $(TOP_BUILD)/7_groute.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/route.tcl flow/common/backend.tcl \
 		--outputs $(TOP_BUILD)/8_route.odb -- \
-		$(OPENROAD) flow/top/route.tcl
+		$(TOP_ROUTE_OPENROAD) flow/top/route.tcl
 
 final-top: route-top
 	$(STAGE) --name final-top --stamp $(TOP_BUILD)/9_final.hash --log $(TOP_BUILD)/logs/9_final.log \
