@@ -18,7 +18,12 @@ P4         7853493   placement    +18.2       0          -1.8 (SS)    not run   
 T3         f631c9c+  routing      +1.2 (GRT)  0          +3.4 (FF)    0           stopped    8,416      tile_route_1.rst
 T4         9b11f48   routing      +0.2 (GRT)  0          +2.7 (FF)    0           running    8,386      tile_route_1.rst
 P3         scratch   routing      -474.8      n/a        -457 (FF)    0           not run    109,364    top_backend_1.rst
+T5         802397c   final        -2.6        -8.7       +1.8 (FF)    0           3,426      7,852      tile_route_2.rst
+P5         802397c   final        -16.8       -125       -14.8 (FF)   0           38         109,788    top_route_1.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
 run counts cells, taps and macros, the eight tiles included.
+
+Runs T5 and P5 are timed on extracted parasitics at the final stage. P5's
+tile views came from T5's global route, not from its routed database.

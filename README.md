@@ -9,23 +9,31 @@ sends up to 48 seeded-cone jets beside the vertex time. The top level
 banks, the AHB-Lite slave and the jet merger. The sector tile (`vjet_tile`) is
 hardened once and placed eight times, each copy with its own candidate bank.
 
-![The placed top level: eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_place_2.png)
+![The routed top level: eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_route_1.png)
 
 The specification, interface, integration notes and design review are in
 `doc/` (reStructuredText). Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are placed at full size. Neither
-level has been routed yet, so no whole `signoff` run has been made, and every
-figure that needs a routed layout reads "not yet". A figure names the run in
-`runs/` and the commit that made it.
+The design is **not signed off**. Both levels are routed and filled, with a
+GDS each (runs T5 and P5, commit 802397c), but neither route is clean: the
+tile's router was stopped after two iterations with 3,426 markers, and the
+top's after three with 38. No whole `signoff run` has finished at either
+level; one of the tile was running when the last session ended. The top's
+timing group was run on its routed layout (`signoff run --only timing`, with
+the tile's views from its global route) and fails setup, hold and port skew
+at the input port registers. A figure names the run in `runs/` and the commit
+that made it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS, tile placed | 1.0 GHz, 30 ps uncertainty, 5% derates | +5.3 ps worst slack, ideal clocks | T2, 40c3732 |
 | core clock, setup at SS, top placed | as above | +18.2 ps worst slack, ideal clocks (+10.3 ps in CI's run P2 at 40c3732) | P4, 7853493 |
-| setup and hold after routing, SS and FF | 0 ps or more | not yet | |
+| setup and hold after routing, tile, SS and FF | 0 ps or more | -2.6 ps setup, +1.8 ps hold, flow's extracted timing (not sign-off's) | T5, 802397c |
+| setup and hold after routing, top, SS and FF | 0 ps or more | -17.6 ps setup (20 endpoints), -14.9 ps hold (34), `signoff --only timing` on tile views from global route | P5, 802397c |
+| port registers within the window of the mean clock arrival | 50 ps (ASAP7) | top 73 ps at SS, 123 of 226 port registers over | P5, 802397c (`--only timing`) |
+| clean route | no marker | tile 3,426 markers, top 38 | T5, P5, 802397c |
 | fabric clock | 250 MHz, asynchronous, AHB-Lite only | constrained; crossings bounded at 1 ns | P2, 40c3732 |
 | modes | func, shift at 100 MHz | both SDCs pass `signoff --early` at both levels | T2, P2, 40c3732 |
 | scan chains | at most 500 flops, within one partition and one clock | tile 25 chains of 444 to 445 flops; top 210 chains, of which 200 are the tiles', the longest 478 flops | T2, P2, 40c3732 |
@@ -42,7 +50,7 @@ figure that needs a routed layout reads "not yet". A figure names the run in
 | top outline | L-shape, notch of a third of the width and half the height | 469.2 by 432.0 um, notch 156.4 by 216.0 um | P2, 40c3732 |
 | channels between tiles | at most 12 um | 11.99 um spine, 11.89 um rows | P2, 40c3732 |
 | pin edges | inputs on the notch, jets and vertex time west, AHB-Lite north | held by the floorplan check | P2, 40c3732 |
-| layers | tiles M1 to M6, top signals to M7, M8 and M9 power | set in the flow; not yet routed | |
+| layers | tiles M1 to M6, top signals to M7, M8 and M9 power | routed so (the flow's layer limits); sign-off's routing check not yet run | T5, P5, 802397c |
 | static IR drop | at most 3% per rail (1% tile, 2% top) | not yet | |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | pass at both levels; coverage 99.8% lines, 99.7% branches | CI function runs, 40c3732 |
 | planned size | tile 48,000 cells, top 36,000 of its own | tile 34,646 cells synthesized; top 29,779 cells synthesized, the twelve macros included | T2, P2, 40c3732 |
@@ -74,5 +82,11 @@ the later tile stages continue to the routed block, and `make checks` runs the
 project's own checks. Every stage is redone when the content of its inputs
 changes. The build folder `build/` may be a link to a cache folder.
 
-The RTL is not frozen yet: routing and the whole sign-off run are still to
-come, and they may call for RTL changes.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff run` in full at the tile and then at the top, and the own checks
+with their bad cases; it runs outside CI and has not yet been run to its end.
+
+The RTL is not frozen yet: the whole sign-off runs have not finished, and they
+may call for RTL changes. The RTL files are unchanged since commit 6cf194f.
+The tile's die at 60% utilization of the current netlist is 137.97 by 93.42 um
+(12,889 um2), its core 133.65 by 89.10 um.
