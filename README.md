@@ -17,10 +17,15 @@ The specification, interface, integration notes and design review are in
 ## Targets and results
 
 The design is **not signed off**. Both levels are routed and filled, with a
-GDS each (runs T5 and P5, commit 802397c), but neither route is clean: the
-tile's router was stopped after two iterations with 3,426 markers, and the
-top's after three with 38. No whole `signoff run` has finished at either
-level; one of the tile was running when the last session ended. The top's
+GDS at the tile (runs T5 and P5, commit 802397c); the top's GDS merge stopped
+(the tile's bank has no layout in the kit and the merge refused the empty
+cell), so the top has no GDS yet. Neither route is clean: the tile's router
+was stopped after two iterations with 3,426 markers, and the top's after
+three with 38. The tile's first whole `signoff run` fails (16 checks pass;
+gatesim, equiv, rtl, structure, routing, power, ir, drc, lvs, slack,
+electrical and record fail; setup -11.0 ps, hold -0.4 ps), verdict lines in
+`runs/tile_signoff_1.txt`; the failures are not yet read or listed in
+`signoff/pending`. No whole run of the top has been made. The top's
 timing group was run on its routed layout (`signoff run --only timing`, with
 the tile's views from its global route) and fails setup, hold and port skew
 at the input port registers. A figure names the run in `runs/` and the commit
