@@ -45,3 +45,17 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Bit 55 of each candidate word on the bus is in the word format's reserved field, which the tile ignores
+# (specification, section Word formats).
+[[allow]]
+what = "unread_input"
+names = ["cbus_data[55]", "cbus_data[111]"]
+reason = "reserved bit of each candidate word, ignored by the specification's word format"
+
+# test_mode is high in shift mode, but the specification gives it no function inside the tile: scan_en alone
+# selects the chains and is the clock gates' test enable (specification, section Scan).
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the specification's test_mode has no function in the tile; scan_en selects the chains and enables the clock gates"

@@ -237,25 +237,31 @@ proc trace_chain {block chain} {
   if {$head eq ""} {
     error "chain $chain holds no flop"
   }
-  # the tail load: the port itself, or the first buffer on the way to it
-  set tail $pin
-  set last [pin_net [lindex $flops end] QN]
-  if {$reached ne $last} {
-    set tail ""
-    foreach iterm [$last getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {![catch {scan_successor [$output getNet]} result] && [lindex $result 0] eq "port"} {
-          set tail $iterm
-        }
+  list $flops $head [chain_tail $pin]
+}
+
+# The load that takes the last flop's data: the input of the buffer nearest the flop among those that serve
+# the port alone, or the port itself. A buffer whose output also feeds the logic stays where it is, since
+# moving it to another flop would change what the logic reads.
+proc chain_tail {port} {
+  set tail $port
+  set net [$port getNet]
+  while 1 {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$tail eq ""} {
-      error "chain $chain: no buffer leads from its last flop to its port"
+    if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $tail
     }
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
   }
-  list $flops $head $tail
 }
 
 proc clock_arrival {inst} {

@@ -97,7 +97,8 @@ final-top: route-top
 		$(OPENROAD) flow/top/final.tcl
 
 # The tiles' layout is merged once their flow has streamed it. The kit ships
-# no layout for fakeram7_128x64, which stays an empty cell.
+# no layout for fakeram7_128x64, nor for the tiles' fakeram_256x64, which
+# stay empty cells, as in the tile's own GDS.
 TOP_TILE_GDS ?= $(TOP_TILE_VIEWS)/final.gds
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_GDS_FILES = $(foreach vt,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(TOP_TILE_GDS))
@@ -111,7 +112,7 @@ gds-top: final-top
 		sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 			--output $(abspath $(TOP_BUILD))/klayout.lyt --lef-files $(abspath $(TOP_LAYOUT_LEFS)) \
 			--reference-dir $(abspath $(TOP_BUILD)) && \
-			GDS_ALLOW_EMPTY="fakeram7_128x64$(if $(wildcard $(TOP_TILE_GDS)),,|vjet_tile)" klayout -zz -rd design_name=vjet_top -rd in_def=$(abspath $(TOP_BUILD))/final.def \
+			GDS_ALLOW_EMPTY="fakeram7_128x64|fakeram_256x64$(if $(wildcard $(TOP_TILE_GDS)),,|vjet_tile)" klayout -zz -rd design_name=vjet_top -rd in_def=$(abspath $(TOP_BUILD))/final.def \
 			-rd in_files="$(abspath $(TOP_GDS_FILES))" -rd seal_file= -rd out_file=$(abspath $(TOP_BUILD))/final.gds \
 			-rd tech_file=$(abspath $(TOP_BUILD))/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
