@@ -26,14 +26,20 @@ puts "extracted: setup $setup ps, hold $hold ps"
 # so the round waits for a clean route.
 set markers [drt_markers $reports/8_route_drc.rpt]
 puts "routing markers $markers"
+# Extraction drops the router's patches (its minimum-area and spacing fixes), so a database is never
+# written after it: a route that passes unchanged is copied, and an ECO's database is written before
+# its timing is extracted.
 if {$markers > 0 && ($setup < 0 || $hold < 0)} {
   puts "eco: skipped, since the route has $markers markers"
+  file copy -force $build/8_route.odb $build/8_eco.odb
 } elseif {$setup < 0 || $hold < 0} {
   # filler goes in at the final stage
   eco_round $build/8_route.spef {slow fast} 3 3 {}
   check_legal
   check_supplies
+  write_stage $build/8_eco.odb
   extract_corners $build/8_eco.spef {slow fast}
   report_timing 8_eco $reports
+} else {
+  file copy -force $build/8_route.odb $build/8_eco.odb
 }
-write_stage $build/8_eco.odb
