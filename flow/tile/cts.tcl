@@ -28,8 +28,10 @@ if {[llength $stale]} {
 # clock tree
 set clock_buffers [lmap cell {BUFx4 BUFx8 BUFx12f} {string cat $cell _ASAP7_75t_ [lindex $vts 0]}]
 repair_clock_inverters
+# The tree's nets keep the default rule: the builder's double spacing on every gated root crowded the write
+# buffer's routing (run T6).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers
+  -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -31,5 +31,8 @@ set scan_limit 500
 set scan_keep_out {}
 
 # placement
-set place_density 0.68
+# Run T6, placed at a density of 0.68, left 3,760 router markers after two iterations, most of them in the
+# write buffer's corner of the tile, where the cells packed to the target and its 145 gated clock roots ran
+# with double spacing. At 0.64, with the tree's nets on default rules, the router left 3 after five.
+set place_density 0.64
 set top_layer M6

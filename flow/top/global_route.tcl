@@ -11,7 +11,8 @@ global_route -congestion_report_file $reports/7_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_timing 7_groute_first $reports
-repair_design
+# a tenth in hand on slew and load: on run P6 one long repaired wire reached 0.352 ns against 0.32
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85

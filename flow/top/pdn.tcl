@@ -34,10 +34,16 @@ define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary \
   -halo [list $tile_halo $tile_halo $tile_halo $tile_halo]
 add_pdn_connect -grid tiles -layers [list M6 $strap_layer] -cut_pitch 0.078
 
-# tag banks, from their M4 pins up to the M5 straps
+# tag banks, from their M4 pins through M5 and M6 straps of their own up to the M7 straps
+# With only an M4 to M5 connection, sign-off's static drop at the first bank was 5.1% on VDD and 10.8% on
+# VSS (run P6), against 2%.
 define_pdn_grid -name banks -macro -cells $bank_master \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers [list M6 $strap_layer] -cut_pitch 0.078
 
 pdngen
 

@@ -51,7 +51,8 @@ set bank_clock_pin clk
 set macro_cluster_size 2
 set macro_cluster_diameter 20
 set setup_margin 0
-set hold_margin 10
+# run P6 missed hold by 5 ps at FF on extracted parasitics with a margin of 10
+set hold_margin 15
 
 # routing
 set routing_adjustment 0.25
