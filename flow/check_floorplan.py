@@ -382,7 +382,9 @@ def check_tile(report, block, settings, limits):
     report.check("core aspect", abs(aspect - TILE_ASPECT) <= TILE_ASPECT_TOLERANCE,
                  f"{aspect:.3f} ({width:.2f} x {height:.2f} um)", f"{TILE_ASPECT} +- {TILE_ASPECT_TOLERANCE}")
 
-    cells = sum(cell_area(block, inst) for inst in block.getInsts() if inst.getMaster().isCore())
+    # filler (CORE SPACER) is left out, so that a filled final database is measured like a placed one
+    cells = sum(cell_area(block, inst) for inst in block.getInsts()
+                if inst.getMaster().isCore() and inst.getMaster().getType() != "CORE_SPACER")
     blocks = sum(cell_area(block, inst) for inst in macros(block))
     utilization = (cells + blocks) / (width * height)
     report.check("utilization", abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE,
