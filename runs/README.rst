@@ -20,10 +20,19 @@ T4         9b11f48   routing      +0.2 (GRT)  0          +2.7 (FF)    0         
 P3         scratch   routing      -474.8      n/a        -457 (FF)    0           not run    109,364    top_backend_1.rst
 T5         802397c   final        -2.6        -8.7       +1.8 (FF)    0           3,426      7,852      tile_route_2.rst
 P5         802397c   final        -16.8       -125       -14.8 (FF)   0           38         109,788    top_route_1.rst
+T6         96bd2cf   final        -4.8        -17.9      -11.5 (FF)   0           3,760      7,854      tile_route_3.rst
+P6         96bd2cf   final        -0.3        -0.3       -5.0 (FF)    0           33         109,742    top_route_2.rst
+T7         9505ee5   final        -4.5        -4.5       -0.7 (FF)    0           3          7,857      tile_route_3.rst
+P7         9505ee5   final        +2.7        0          -2.6 (FF)    0           22         109,800    top_route_2.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
 run counts cells, taps and macros, the eight tiles included.
 
-Runs T5 and P5 are timed on extracted parasitics at the final stage. P5's
-tile views came from T5's global route, not from its routed database.
+Runs T5 to T7 and P5 to P7 are timed on extracted parasitics at the final
+stage, with the flow's own timing; their sign-off figures are in their records
+and in the excerpts ``tile_signoff_*.txt`` and ``top_signoff_*.txt``. P5's
+tile views came from T5's global route, not from its routed database; P6 used
+T6's views and P7 T7's. T5's netlist was corrupted by the chain restitch
+(see ``tile_route_3.rst``), and so was T6's first final database, which lost
+the router's patches; the T6 row is its rebuilt final database.

@@ -76,10 +76,17 @@ if {[llength $missing] + $partial > 0} {
   error "drivers lack parasitics, such as [lrange $missing 0 4]"
 }
 
+# With the tree built, the SDC's port budgets count from the mean clock arrival at the registers, which
+# sdc.tcl measures with propagated clocks once ::clock_tree_built is set; without it they count from the
+# ideal edge, and every port path is off by the whole latency.
+set ideal [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 
 # ideal clocks only for placed databases, which have no clock tree yet
-if {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)} {
+if {$ideal} {
   puts "clocks ideal"
 } else {
   set_propagated_clock [all_clocks]
