@@ -66,7 +66,7 @@ T7 and P7: the scan shift simulation passes through all 25 tile chains and
 all 210 top chains; the four-state simulation of the RTL passes; the Vt mix
 passes at both levels; the floorplan check passes at the top and fails at the
 tile on one item, the final utilization of 66.0% against 60% +- 3 (61.2% when
-placed; the tree and the repairs add the rest). Flat timing (both levels' final netlists and parasitics in one session, six mode-corner sessions) fails four of six: func setup -4.5 ps at SS (the tile's setup miss is the same figure), and hold -17.5 ps at FF and -2.3 ps at TT in func and -9.2 ps at FF in shift, whose worst paths run from `scan_in` ports into first flops; its first run on these databases read the SDC before the tree was marked built and is not counted. The bad-input cases (`make check-cases`) were not rerun on these databases.
+placed; the tree and the repairs add the rest). Flat timing (both levels' final netlists and parasitics in one session, six mode-corner sessions) fails four of six: func setup -4.5 ps at SS (the tile's setup miss is the same figure), and hold -17.5 ps at FF and -2.3 ps at TT in func and -9.2 ps at FF in shift, whose worst paths run from `scan_in` ports into first flops; its first run on these databases read the SDC before the tree was marked built and is not counted. The bad-input cases (`make check-cases`: a bypassed chain, a low RVT share, an unknown control input, a tight clock) each make their check fail, as they must, on these databases.
 
 Open items, each with its figure, are in `signoff/pending`. Known weaknesses
 not yet mended: the top's layout carries the placed tile's abstract, whose
