@@ -313,19 +313,19 @@ M1, M2     rails on the rows                      0.018       0.54
 M5         straps                                 0.12        5.4
 M6         straps                                 0.288       5.4
 M7         straps                                 0.544       10.8
-M8         mesh                                   1.6         12.5
-M9         mesh and supply pins                   1.6         12.5
+M7         straps over each tag bank              0.544       2.7
+M8         mesh                                   1.6         6.25
+M9         mesh and supply pins                   1.6         6.25
 =========  =====================================  ==========  ==========
 
 The pitch is the repeat of one net's strap. On M7, M8 and M9 the other net's
 strap lies half a pitch away.
 
 The static IR analysis feeds the grid at one point per bump, on a bump grid of
-50.0 um pitch for each net, and the VSS grid lies half a pitch north of the
-VDD grid, so that both nets have bumps along the east edge over the tag banks.
-Each point lies at the M8 to M9 crossing of its net nearest the bump, and a
-bump with no such crossing within a quarter pitch, as over the notch, has no
-point. The points are generated from the power-grid stage and kept in
+50.0 um pitch for each net, and the VSS grid lies half a pitch east of the
+VDD grid. Each point lies at the M8 to M9 crossing of its net nearest the bump;
+a bump with no M9 strap of its net under it, or no such crossing within a
+quarter pitch, as over the notch, has no point. The points are generated from the power-grid stage and kept in
 ``signoff/vjet_top_power.toml``, which sign-off compares with the list built
 from the current floorplan. The chip's grid therefore connects to the M9 straps
 at that bump pitch. Sign-off limits the static drop to 2% of the supply in the

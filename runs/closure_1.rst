@@ -23,7 +23,7 @@ power grid             0.5       power grid             1.9
 scan                   0.3       scan                   2.8
 placement              3.4       placement              9.1
 clock tree             2.6       clock tree             4.9
-global route           6.1       global route           TOP_GRT
+global route           6.1       global route           5.6
 detailed route         13.5      detailed route         23.1     
 ECO (recovery)         4.7       ECO (recovery)         2.6    
 final                  2.3       final                  5.0      

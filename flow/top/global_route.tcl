@@ -11,16 +11,31 @@ global_route -congestion_report_file $reports/7_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_timing 7_groute_first $reports
-# a tenth in hand on slew and load: on run P6 one long repaired wire reached 0.352 ns against 0.32
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
-free_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-
-# the nets that repair changed, rerouted after legalization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute.congestion_repaired.rpt
+# A tenth in hand on slew and load: on run P6 one long repaired wire reached 0.352 ns against 0.32.
+# The global routes put some long repeater nets on M2 and M3, where placement's estimate saw no slew miss:
+# on run P8 nine pins read up to 0.490 ns here, and one of them (wire7764/A) still read 0.459 ns after the
+# repair and the reroute of its nets, and 0.389 ns at sign-off. So repair and reroute again, on the new
+# routes, until no pin is within the margin of its limit, for at most four rounds.
+set slew_rounds 4
+for { set round 1 } { 1 } { incr round } {
+  repair_design -slew_margin 10 -cap_margin 10
+  if { $round == 1 } {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+    free_delay_cells
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+  }
+  # the nets that repair changed, rerouted after legalization
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_groute.congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  set worst [sta::max_slew_check_slack_limit]
+  set over [sta::max_slew_violation_count]
+  puts "slew repair round $round: worst slew slack [format %.3f $worst] of its limit, $over pins over the limit"
+  if { $worst >= 0.1 || $round == $slew_rounds } {
+    break
+  }
+}
 optimize_mirroring
 global_connect
 check_legal

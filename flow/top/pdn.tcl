@@ -18,9 +18,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 2 - $strap_width}]
 lassign $mesh_layers lower_mesh upper_mesh
-# Two strap pairs a mesh pitch, so that an M8 row of each net crosses every tag bank, which is
-# shorter than the mesh pitch. M8 cannot be widened instead, as its straps stop at 2 um.
-set mesh_strap_pitch [expr {$mesh_pitch / 2}]
+# Four strap pairs a mesh pitch, since the mesh carries a tag bank's current up to 40 um
+# sideways to the nearest bump of its net. M8 cannot be widened instead, as its straps stop at 2 um.
+set mesh_strap_pitch [expr {$mesh_pitch / 4}]
 foreach layer $mesh_layers {
   add_pdn_stripe -grid core -layer $layer -width $mesh_width -pitch $mesh_strap_pitch \
     -offset [expr {$mesh_strap_pitch / 4}] -spacing [expr {$mesh_strap_pitch / 2 - $mesh_width}]
@@ -37,16 +37,20 @@ define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary \
   -halo [list $tile_halo $tile_halo $tile_halo $tile_halo]
 add_pdn_connect -grid tiles -layers [list M6 $strap_layer] -cut_pitch 0.078
 
-# tag banks, from their M4 pins through M5 and M6 straps of their own up to the M7 straps
+# tag banks, from their M4 pins through M5, M6 and M7 straps of their own up to the mesh
 # With only an M4 to M5 connection, sign-off's static drop at the first bank was 5.1% on VDD and 10.8% on
 # VSS (run P6), against 2%.
 define_pdn_grid -name banks -macro -cells $bank_master \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+# The channel straps leave one strap of each net over a bank, too few for its current.
+add_pdn_stripe -grid banks -layer $strap_layer -width $strap_width -pitch 2.7 -offset 0.5 \
+  -spacing [expr {1.35 - $strap_width}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers [list M6 $strap_layer] -cut_pitch 0.078
+add_pdn_connect -grid banks -layers [list $strap_layer $lower_mesh]
 
 pdngen
 
@@ -55,21 +59,25 @@ foreach net {VDD VSS} {
 }
 
 # feed points
-# One point per bump, at the M8 to M9 via of its net nearest the bump. The VSS bumps lie
-# half a bump pitch north of the VDD bumps, so that both nets have bumps up to the east
-# edge, where the tag banks are.
-# A point part-way along an M9 strap puts that strap up to the next via in series with the
-# bump, and sign-off's solver joins such a point only to the via north of it.
+# One point per bump with an M9 strap of its net under it, on a grid at the bump pitch, at
+# the M8 to M9 via of that net nearest the bump. A point part-way along an M9 strap puts that
+# strap up to the next via in series with the bump, and sign-off's solver joins such a point
+# only to the via north of it.
 set sources [open $build/bumps.csv w]
 puts $sources "net,layer,x_um,y_um"
 set die [$block getDieArea]
 set lower_layer [[ord::get_db_tech] findLayer $lower_mesh]
+set upper_layer [[ord::get_db_tech] findLayer $upper_mesh]
 set reach [expr {$bump_pitch * $dbu / 4}]
 foreach net {VDD VSS} {
+  set straps {}
   set crossings {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if { ![$box isVia] } {
+        if { [$box getTechLayer] eq $upper_layer } {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
         continue
       }
       set via [$box getTechVia]
@@ -82,8 +90,19 @@ foreach net {VDD VSS} {
     }
   }
   set shift [expr {$net eq "VDD" ? 0 : $bump_pitch / 2}]
-  for { set x [expr {$bump_pitch / 2}] } { $x * $dbu < [$die xMax] } { set x [expr {$x + $bump_pitch}] } {
-    for { set y [expr {$bump_pitch / 2 + $shift}] } { $y * $dbu < [$die yMax] } { set y [expr {$y + $bump_pitch}] } {
+  for { set x [expr {$bump_pitch / 2 + $shift}] } { $x * $dbu < [$die xMax] } { set x [expr {$x + $bump_pitch}] } {
+    for { set y [expr {$bump_pitch / 2}] } { $y * $dbu < [$die yMax] } { set y [expr {$y + $bump_pitch}] } {
+      set covered 0
+      foreach strap $straps {
+        lassign $strap center bottom top
+        if { abs($center - $x * $dbu) < $reach && $y * $dbu >= $bottom && $y * $dbu <= $top } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        continue
+      }
       set best ""
       foreach crossing $crossings {
         lassign $crossing via_x via_y
