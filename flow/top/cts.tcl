@@ -247,7 +247,11 @@ proc branch_late_registers {block clock registers target_ps report} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set above [$iterm getInst] }
       }
-      if {$above eq "" || ![string match clkbuf* [$above getName]]} break
+      # The tree's own repair puts repeaters (wire*) into long clock nets: in run P9, leaves 155 and 165 hung
+      # below wire13663, where a walk that took only clkbuf* stopped, so that their 17 late port registers
+      # found no ancestor and stayed 98 ps from the mean (hold -14.5 ps at FF at global route). Any buffer
+      # is a stage.
+      if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
       set below $above
     }
     if {$best eq ""} {
