@@ -3,7 +3,7 @@ Closure run, T9 and P8
 
 Runs T9 (tile) and P8 (top) are one ``make -j2 signoff SIGNOFF_FLAGS=--record``
 in a clean clone of the repository with an empty build folder, the top's router
-at ten threads (``23.1     _OPENROAD="openroad -exit -no_init -threads 10"``).
+at ten threads (``TOP_ROUTE_OPENROAD="openroad -exit -no_init -threads 10"``).
 It began at commit 445d5c1 and was restarted once, at commit f3851bf, after
 the top's scan stage had stopped (see below). The restart kept every stage
 whose inputs had not changed, by their content hashes: the tile from synthesis
