@@ -185,11 +185,14 @@ proc electrical_violators {} {
 }
 
 # instances on the nets of some pins
+# A top-level port's pin has no net here (the timer returns NULL), so it stands for itself; the next pin on
+# its path lies on the port's net and brings that net's cells. On run P10 misses on paths from the input
+# ports passed NULL on 24 times (STA-0101).
 proc instances_beside {pins} {
   set names {}
   foreach pin $pins {
     set net [get_nets -quiet -of_objects $pin]
-    set neighbours [expr {$net eq "" ? [list $pin] : [get_pins -quiet -of_objects $net]}]
+    set neighbours [expr {$net in {"" NULL} ? [list $pin] : [get_pins -quiet -of_objects $net]}]
     foreach neighbour $neighbours {
       lappend names [get_full_name [$neighbour instance]]
     }
