@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
-and C1 to C12 in the records of runs T7 and P7 during closure. Each row gives the failing case, its
+and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
+those of runs P8 to P10. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. The tests are runs of the
 top-level testbench (Vienne-JET verification) unless another run is named.
 
@@ -189,10 +190,11 @@ top-level testbench (Vienne-JET verification) unless another run is named.
      - The feed points lay part-way along M9 straps, which the solver joins
        only to the crossing north of them, the VSS bumps stopped short of the
        banks, and one M8 and M9 strap pair a pitch carried the banks' current
-       sideways. Points now sit at the M8 to M9 crossings, the VSS bumps lie
-       half a pitch north, and the mesh has two pairs a pitch: 2.25% and 2.31%.
-       Open.
-     - sign-off's ir check, run P8
+       sideways. Points now sit at the M8 to M9 crossings, and the mesh had two
+       pairs a pitch: 2.25% and 2.31% (P8). With four pairs a pitch, M7 straps
+       of the banks' own joined to M8, and the VSS bumps half a pitch east of
+       the VDD bumps, the drop is 1.30% on each rail (P10).
+     - sign-off's ir check, runs P8 and P10
    * - C5
      - A chain's first flop behind a clock gate is clocked later than the mean
        arrival that the scan inputs' budget counts from, so hold missed by
@@ -257,3 +259,37 @@ top-level testbench (Vienne-JET verification) unless another run is named.
      - It states the specification's first estimates against the measured
        counts.
      - README
+   * - C13
+     - A long repeater net reached 0.389 ns of slew against 0.32 after routing
+       (``wire7764/A``, P8): the global routes put it on M2 and M3, and the one
+       repair round at global route left it at 0.459 ns.
+     - medium
+     - Global route repairs and reroutes again on the new routes until no pin
+       is within 10% of its limit, for at most four rounds.
+     - sign-off's electrical check, run P10
+   * - C14
+     - 17 port registers stayed 98 ps from the mean clock arrival after the
+       tree stage (P9), with hold -14.5 ps at FF at global route: their leaves
+       hung below a repeater that the tree builder had added, where the walk
+       up the tree for an earlier feed stopped.
+     - high
+     - The walk passes every buffer of the tree (worst 30.2 ps, none beyond
+       50 ps, in P10's tree stage).
+     - sign-off's clocks and slack checks, run P10
+   * - C15
+     - Leakage recovery passed a top-level port's pin, which has no net in
+       the timer, to ``get_pins`` (24 warnings in P10's first ECO stage,
+       which the stage's guard stopped).
+     - low
+     - A port's pin stands for itself among a miss's neighbours; the rerun's
+       recovery made the same counts of swaps and reverts.
+     - the top's ECO stage, run P10
+   * - C16
+     - Flat timing of the whole chip misses hold at FF by 5.4 ps at one
+       endpoint, from a tile's output into the merger, in both modes; the top
+       alone reads +5.3 ps there, since the tile's FF view reads that
+       clock-to-output arc 10.7 ps slower than the tile's netlist.
+     - medium
+     - None yet. The top's flow needs hold margin on paths from the tiles'
+       outputs from global route on. Open.
+     - flat timing (own check), run P10 on T11

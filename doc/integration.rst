@@ -484,10 +484,15 @@ every hand-off file with its size in bytes and its SHA-256, relative to
 Known limits and open items
 ---------------------------
 
-The design is not signed off. The open items, each with its figure, are kept
-in ``signoff/pending`` and in the README, whose results table gives every
-final figure with the run and commit that made it. The following limits stand
-apart from those items.
+Both levels are signed off (runs T11 and P10). One open item stands, kept in
+``signoff/pending`` as the project's own row and in the README, whose results
+table gives every final figure with the run and commit that made it: flat
+timing of the whole chip misses hold at FF by 5.4 ps at one endpoint in both
+modes, from ``g_tile[7].u_tile/tjet_data[40]`` into the merger, where the top
+alone reads +5.3 ps. The tile's FF view reads that clock-to-output arc 10.7 ps
+slower than the tile's netlist, so a chip that times the block by its Liberty
+view alone should keep about 11 ps of extra hold margin on paths from the
+tiles' outputs. The following limits stand apart from that item.
 
 * The kit's SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x64``, are
   estimates with a typical timing view only, which stands in for every corner

@@ -28,6 +28,9 @@ T8         445d5c1+  final        +4.7        0          +1.9 (FF)    0         
 T9         f3851bf   final        -8.2        -11.8      +12.0 (FF)   0           0          7,945      closure_1.rst
 P8         f3851bf   final        +5.9        0          +8.7 (FF)    0           0          109,658    closure_1.rst
 T10        3e4a15d   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_1.rst
+T11        97084b7   final        +12.6       0          +13.3 (FF)   0           0          7,946      closure_2.rst
+P9         09ddb85   global rt.   n/a         n/a        -14.5 (FF)   0           not run    109,659    closure_2.rst
+P10        97084b7   final        +5.1        0          +5.3 (FF)    0           0          109,655    closure_2.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -47,3 +50,8 @@ are the closure run, one ``make signoff`` from a clean checkout, and their
 figures are sign-off's (P8's hold and setup are the flow's, sign-off's being
 the same to 0.1 ps). T10 is T9's routed database taken through the ECO, final
 and view stages of 3e4a15d by hand, and its figures are sign-off's.
+
+T11 and P10 are the second closure run, one ``make signoff`` from a clean
+checkout, and their slack and hold figures are sign-off's. P9 is the first top
+on T11's views; it was stopped after global route, and its hold figure is the
+flow's, at global route.

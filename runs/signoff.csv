@@ -3,32 +3,32 @@ vjet_tile,bench_cycles,5510
 vjet_tile,bench_event_interval_cycles,150
 vjet_tile,bench_jet_latency_cycles,183
 vjet_tile,bench_vtx_latency_cycles,75
-vjet_tile,cell_area_um2,7202.02
+vjet_tile,cell_area_um2,7203.03
 vjet_tile,core_area_um2,11885.8
 vjet_tile,die_area_um2,12867.4
 vjet_tile,excepted_endpoints,50
 vjet_tile,exceptions,6
-vjet_tile,hold_slack_ns,0.012
+vjet_tile,hold_slack_ns,0.013345
 vjet_tile,period_ns,1
-vjet_tile,power_mw,14.2601
-vjet_tile,setup_slack_ns,-0.008226
+vjet_tile,power_mw,14.2411
+vjet_tile,setup_slack_ns,0.012566
 vjet_tile,synth_cells,34645
 vjet_tile,timed_endpoints,44994
-vjet_tile,wire_length_um,340277
+vjet_tile,wire_length_um,340478
 vjet_top,bench_cycles,5510
 vjet_top,bench_event_interval_cycles,150
 vjet_top,bench_jet_latency_cycles,183
 vjet_top,bench_vtx_latency_cycles,75
-vjet_top,cell_area_um2,5007.11
+vjet_top,cell_area_um2,5003.74
 vjet_top,core_area_um2,182929
 vjet_top,die_area_um2,186647
 vjet_top,excepted_endpoints,1668
 vjet_top,exceptions,18
-vjet_top,hold_slack_ns,0.008713
+vjet_top,hold_slack_ns,0.005269
 vjet_top,max_delays_ns,1
 vjet_top,period_ns,1
-vjet_top,power_mw,151.084
-vjet_top,setup_slack_ns,0.00587
+vjet_top,power_mw,150.886
+vjet_top,setup_slack_ns,0.00512
 vjet_top,synth_cells,29767
 vjet_top,timed_endpoints,21384
-vjet_top,wire_length_um,338486
+vjet_top,wire_length_um,338533
