@@ -24,9 +24,10 @@ miss fails its check.
 Stages and times
 ----------------
 
-Minutes as the stage runner printed them. The machine was shared with the
-tile's sign-off, the tile's release run and CI for part of the time, which is
-why the top's placement took 20.5 minutes (P8: 9.1).
+Minutes as the stage runner printed them. The top's placement took 20.5
+minutes (P8: 9.1) beside the tile's sign-off and release runs, and CI's top
+placement on the early views took 23 minutes beside this run; the cause of the
+slowdown was not measured.
 
 =====================  ========  =====================  ========
 tile stage             minutes   top stage              minutes
@@ -72,9 +73,9 @@ T11 is the flow of T10 (the tile's
 scripts did not change from 3e4a15d to 97084b7 but for the guard below, which
 the tile never reaches), yet it is not T9's layout taken further: placement
 reads the same slack as T9 (+18.6 ps), global route differs (+8.8 against
-+8.0 ps in the flow's report), and so does everything after it. The runs of
-one clone repeat; a clone at another path did not. The cause was not looked
-for.
++8.0 ps in the flow's report), and so does everything after it. In this clone
+the tile's ECO stage, run twice, gave the same bytes; the clone at another
+path gave another global route. The cause was not looked for.
 
 Top, run P9 (stopped after global route)
 ----------------------------------------
@@ -128,7 +129,8 @@ verdict                           FAIL            PASS
 
 P10's port-skew figure is the shift mode's, whose window is 500 ps; in func its
 worst is 22.7 ps (FF) against 50 ps. The worst static drop lies at the first tag
-bank (VDD, 9.1 mV) and at a clock leaf beside the banks (VSS). The top's own
+bank (VDD, 9.1 mV) and at a clock leaf buffer in the hub, at (399.5, 242.5) um
+(VSS, 9.08 mV). The top's own
 leakage recovery took LVT from 21.4% to 6.7% of its cells (TT leakage of its
 cells 0.0197 to 0.0099 mW), setup at SS in the flow from +14.7 to +5.1 ps;
 hold stayed at +2.4 ps in the flow, on ``scan_en`` paths that sign-off's func
@@ -175,12 +177,12 @@ The ECO stage's guard
 The stage runner fails a stage on any ``STA-... '...' not found`` line, so
 that a wrong name in a script stops the run. P10's top ECO stage stopped on 24
 of them, ``object 'NULL' not found``. Traced in a copy of the session: leakage
-recovery asked for the neighbours of a miss's pins, and on hold paths from the
+recovery asked for the neighbours of a miss's pins, and on paths from the
 input ports the first pin is a port, for which the timer gives the net as
 NULL. The port's pin now stands for itself (commit 97084b7); the next pin on
 the path lies on the port's net and brings its cells, so the recovery's
-choices are the same. The rerun's recovery report gives the same counts as the stopped one (5,057
-cells swapped, 1,814 reverted, 2,317 LVT left).
+choices are the same. The rerun's recovery report gives the same counts as
+the stopped one (5,057 cells swapped, 1,814 reverted, 2,317 LVT left).
 
 Own checks
 ----------

@@ -169,8 +169,9 @@ their bad cases. Every step runs even when an earlier one fails, and the target
 fails at the end if any did. After a change that moves the main figures,
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The closure
 run used `make -j2 signoff SIGNOFF_FLAGS=--record`; from the tile's start to
-the last verdict it took three hours and twenty minutes of wall time, with
-three restarts that kept the finished stages (`runs/closure_2.rst`).
+the last verdict it took three hours and twenty minutes of wall time; it was
+begun with the tile alone and restarted three times, keeping the finished
+stages (`runs/closure_2.rst`).
 
 Hand-off: `make timing-reports` writes the ten worst setup and hold paths, the
 port budgets as timed and the electrical summaries for each level, mode and
