@@ -210,10 +210,19 @@ Own checks
   its data arrives 10.7 ps later (420.6 against 409.9 ps), so the view's
   clock-to-output arc is that much slower than the tile's netlist. The next endpoints in flat timing read +0.7 to
   +1.8 ps. No fix was made in this run: the top's flow must hold paths from
-  the tiles' outputs with margin for the view's early arcs (for example by a
-  flow-only early derate on the tile instances) from its global route on,
+  the tiles' outputs with margin for the view's early arcs from its global
+  route on, and keep it through detailed routing,
   which means a new top run. The miss is listed in ``signoff/pending`` as the
-  project's own row.
+  project's own row. Two observations for that run, both made after P10:
+  P10's global route reported its hold repair done at the 15 ps margin on
+  every endpoint (final WNS +15.0 ps), yet after detailed routing the same
+  endpoint read +5.3 ps in the flow's own timing on the extracted route
+  (``8_route.spef``, flow SDC and sign-off SDC alike), so about 10 ps went
+  between global route's estimate and extraction on this path; and a scratch
+  global route on P10's tree database with ``set_timing_derate -early
+  -cell_delay 0.95`` on the tile instances changed nothing in the repair (231
+  endpoints found, 3 hold buffers, as without it), so that derate does not
+  act on the tiles' view arcs there and is not the fix as it stands.
 - Every bad-input case of ``make check-cases`` makes its check fail, as it
   must.
 
