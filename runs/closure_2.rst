@@ -26,8 +26,9 @@ Stages and times
 
 Minutes as the stage runner printed them. The top's placement took 20.5
 minutes (P8: 9.1) beside the tile's sign-off and release runs, and CI's top
-placement on the early views took 23 minutes beside this run; the cause of the
-slowdown was not measured.
+placement on the early views took 23 minutes beside this run and 18.5 minutes
+with little else running (at 1e9c43a); the cause of the slowdown was not
+measured.
 
 =====================  ========  =====================  ========
 tile stage             minutes   top stage              minutes
