@@ -159,8 +159,8 @@ views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
 bad case. It passed in 26 minutes at commit 1e9c43a with little else running
 (36 minutes at 2823bc8 beside the closure run, 22 at f3851bf). The top's
-placement on the early views took 18.5 of them, against about 9 before the
-denser power grid of 09ddb85; the cause has not been studied. `make` builds the tile, `make gds-top` the top, and every
+placement on the early views took 18.5 of them; P8's placement, before the
+denser power grid of 09ddb85, took 9.1. The cause has not been studied. `make` builds the tile, `make gds-top` the top, and every
 stage is redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
 
