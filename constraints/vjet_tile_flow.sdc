@@ -51,3 +51,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
 # hold stays at the launching edge for the same two inputs
 set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+
+# Output hold margin. The block's timing view has one clock-to-output arc a pin, built from the latest path
+# to it, and flat timing of the whole chip read a tile output into the merger 10.7 ps earlier than the top
+# did with the FF view, missing hold by 5.4 ps where the top alone met it (run P10). Here every output
+# leaves at least 20 ps after the mean clock arrival, a margin that sign-off's constraints don't carry.
+set_output_delay {*}$core -min -20 [get_ports {tjet_valid tjet_end tjet_data* stat_* scan_out*}]
