@@ -5,9 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
-those of runs P8 to P10. Each row gives the failing case, its
-severity, the fix and the test or run that covers it. The tests are runs of the
-top-level testbench (Vienne-JET verification) unless another run is named.
+those of runs P8 to P10, and C17 in those of runs P11 and P12. Each row gives
+the failing case, its severity, the fix and the test or run that covers it.
+The tests are runs of the top-level testbench (Vienne-JET verification)
+unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +289,23 @@ top-level testbench (Vienne-JET verification) unless another run is named.
      - Flat timing of the whole chip misses hold at FF by 5.4 ps at one
        endpoint, from a tile's output into the merger, in both modes; the top
        alone reads +5.3 ps there, since the tile's FF view reads that
-       clock-to-output arc 10.7 ps slower than the tile's netlist.
+       clock-to-output arc 10.7 ps slower than the tile's netlist. The view's
+       arc is the latest arrival at the pin (write_timing_model), while flat
+       timing takes the earliest, 4.6% sooner on that arc in T12.
      - medium
-     - None yet. The top's flow needs hold margin on paths from the tiles'
-       outputs from global route on. Open.
-     - flat timing (own check), run P10 on T11
+     - The top's flow times the tiles' arcs with an early derate of 0.90 in
+       place of 0.95 at global route and in the ECO stage (P11: flat timing
+       -2.0 ps), and its final stage puts a delay cell on each register pin
+       short of 8 ps of hold at FF on the routed extraction (26 cells in P12).
+       Flat timing then passes all six sessions (hold +9.5 ps in func and
+       +12.6 ps in shift at FF).
+     - flat timing (own check), runs P11 and P12 on T12
+   * - C17
+     - The top's hold repair at global route stopped short of its 15 ps margin
+       (RSZ-0064, 7 buffers for 282 endpoints in P11), and the worst hold at
+       FF went from +4.1 ps at the end of global route to -5.1 ps on the
+       routed extraction, at the merger's head register.
+     - medium
+     - The final stage's hold patch on the routed database (C16). Why the
+       repair stopped short was not studied.
+     - the top's final stage and flat timing, run P12

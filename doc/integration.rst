@@ -484,15 +484,18 @@ every hand-off file with its size in bytes and its SHA-256, relative to
 Known limits and open items
 ---------------------------
 
-Both levels are signed off (runs T11 and P10). One open item stands, kept in
-``signoff/pending`` as the project's own row and in the README, whose results
-table gives every final figure with the run and commit that made it: flat
-timing of the whole chip misses hold at FF by 5.4 ps at one endpoint in both
-modes, from ``g_tile[7].u_tile/tjet_data[40]`` into the merger, where the top
-alone reads +5.3 ps. The tile's FF view reads that clock-to-output arc 10.7 ps
-slower than the tile's netlist, so a chip that times the block by its Liberty
-view alone should keep about 11 ps of extra hold margin on paths from the
-tiles' outputs. The following limits stand apart from that item.
+Both levels are signed off (runs T12 and P12), and flat timing of the whole
+chip passes in all six mode and corner sessions; the README's results table
+gives every final figure with the run and commit that made it. One property
+of the tile's timing views matters to a chip that times the block by them
+alone: each clock-to-output arc is the tile's latest arrival at the pin,
+while the earliest path can be about 5% sooner (T12's ``tjet_data[40]`` at
+FF: 278.4 ps on its latest path, 265.7 ps on its earliest, without derates).
+The top's flow therefore times the tiles' arcs with an early derate of 0.90
+in place of 0.95, and its final stage patches hold on the routed database
+against that; an integrator who times the tile by its view should do the
+same or keep about 5% of those arcs as extra hold margin. The following
+limits stand apart from that property.
 
 * The kit's SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x64``, are
   estimates with a typical timing view only, which stands in for every corner

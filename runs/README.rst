@@ -31,6 +31,9 @@ T10        3e4a15d   final        +12.4       0          +13.1 (FF)   0         
 T11        97084b7   final        +12.6       0          +13.3 (FF)   0           0          7,946      closure_2.rst
 P9         09ddb85   global rt.   n/a         n/a        -14.5 (FF)   0           not run    109,659    closure_2.rst
 P10        97084b7   final        +5.1        0          +5.3 (FF)    0           0          109,655    closure_2.rst
+T12        bf1cd55   final        +12.6       0          +13.3 (FF)   0           0          7,946      closure_3.rst
+P11        bf1cd55   final        +5.0        0          +8.1 (FF)    0           0          109,610    closure_3.rst
+P12        98bd73e   final        +5.0        0          +12.6 (FF)   0           0          109,612    closure_3.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -55,3 +58,10 @@ T11 and P10 are the second closure run, one ``make signoff`` from a clean
 checkout, and their slack and hold figures are sign-off's. P9 is the first top
 on T11's views; it was stopped after global route, and its hold figure is the
 flow's, at global route.
+
+T12, P11 and P12 are the third closure run (``closure_3.rst``), in the
+workspace's checkout on a build folder that began empty, and their slack and
+hold figures are sign-off's. T12's stages ran at 846709f and gave T11's
+figures to the digit. P11 is the top of bf1cd55 on T12's views; P12 is P11's
+ECO database taken through the final stage of 98bd73e, which patches hold
+before fill.

@@ -9,58 +9,60 @@ sends up to 48 seeded-cone jets beside the vertex time. The top level
 banks, the AHB-Lite slave and the jet merger. The sector tile (`vjet_tile`) is
 hardened once and placed eight times, each copy with its own candidate bank.
 
-![The routed top level, run P10: eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_route_4.png)
+![The routed top level, run P12: eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_route_5.png)
 
 The specification, interface, integration notes and design review are in
 `doc/` (reStructuredText). Runs and their records are in `runs/`.
 
 ## Status
 
-Both levels are **signed off**: the closure run (tile T11, top P10), one
-`make signoff` from a clean checkout at commit 97084b7 (record
-`runs/closure_2.rst`), gives SIGNOFF PASS at `vjet_tile` (27 checks) and at
-`vjet_top` (29 checks, the pending list empty), and
-`signoff run signoff/NAME.toml --release` gives SIGNOFF PASS at both levels
-(see Release below).
+Both levels are **signed off**, and every one of the project's own checks
+passes. The third closure run (tile T12, top P12; record
+`runs/closure_3.rst`) gives SIGNOFF PASS at `vjet_tile` (28 checks) and at
+`vjet_top` (30 checks), and `signoff run signoff/NAME.toml --release` gives
+SIGNOFF PASS at both levels (see Release below). Flat timing of the whole chip
+passes all six mode and corner sessions (hold at FF +9.5 ps in func, +12.6 ps
+in shift), which the previous closure run (T11, P10) missed by 5.4 ps.
 
-One of the project's own checks misses: flat timing of the whole chip fails
-hold at FF, in func and in shift, by -5.4 ps at one endpoint (a tile output
-into the merger), where the top alone reads +5.3 ps; the tile's FF view reads
-that clock-to-output arc 10.7 ps slower than the tile's netlist. Flat timing
-passes the other four sessions, and every other own check passes. The miss is
-the project's own row in `signoff/pending` and is open.
+The tile's timing view gives each output its latest clock-to-output arrival,
+while flat timing takes the earliest, about 5% sooner; the top's flow now
+times the tiles' arcs with an early derate of 0.90 in place of 0.95, and its
+final stage patches hold on the routed database with delay cells (26 in P12).
+An integrator who times the tile by its view should allow the same
+(integration notes, Known limits and open items).
 
 ## Targets and results
 
-Figures are sign-off's unless the row says otherwise. T11 and P10 are the
-closure run at commit 97084b7 (the tile's stages unchanged from 98bb6b9 on).
+Figures are sign-off's unless the row says otherwise. T12 is the tile of the
+third closure run (its stages ran at 846709f, its sign-off at bf1cd55), P12
+its top at 98bd73e; T12's figures equal T11's to the digit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup after routing, tile, every mode and corner | 0 ps or more | +12.6 ps at SS (func) | T11, 97084b7 |
-| hold after routing, tile | 0 ps or more | +13.3 ps at FF | T11, 97084b7 |
-| setup and hold after routing, top | 0 ps or more | setup +5.1 ps at SS, hold +5.3 ps at FF | P10, 97084b7 |
-| flat timing of the whole chip (own check) | 0 ps or more in six sessions | setup +5.1 ps at SS; hold -5.4 ps at FF in func and in shift, one endpoint (open) | P10 on T11, 97084b7 |
-| port registers within the window of the mean clock arrival | 50 ps (ASAP7) | tile 39.9 ps; top 22.7 ps in func (33.4 ps in shift, window 500 ps) | T11, P10 |
-| clock-pin slew at TT | 60 ps | tile 47.2 ps, top 50.0 ps | T11, P10 |
-| clean route | no marker | tile 0 (6 iterations), top 0 (5 iterations) | T11, P10 |
-| DRC deck on the GDS | no marker | none at either level | T11, P10 |
-| LVS (pins traced through the GDS) | no short or open | pass at both levels | T11, P10 |
-| slew, load | Liberty's and the SDC's limits | pass at both levels; worst top slew 0.282 ns at SS against 0.32 | T11, P10 |
-| static IR drop at the workload's power | tile 1%, top 2% per rail | tile 0.39%; top 1.30% on VDD and 1.30% on VSS (P8: 2.25% and 2.31%) | T11, P10 |
-| power at the workload | reported | tile 14.24 mW; top 150.9 mW, each tile counted at its own run's figure | T11, P10 |
-| tile outline | 1.5:1 die at 60% utilization; die area at most 12,950 um2 | die 138.94 by 92.61 um (1.500), 12,867 um2; 61.7% at the floorplan (own check), 66.9% final | T11 |
-| top outline | L-shape, notch of a third of the width and half the height | 453.6 by 411.48 um, notch of W/3 by H/2 | P10 |
-| fabric clock | 250 MHz, asynchronous, AHB-Lite only | crossings check passes with seven items | P10 |
-| modes | func, shift at 100 MHz | both modes timed at SS, TT and FF by sign-off at both levels | T11, P10 |
-| scan chains | at most 500 flops, within one partition and one clock | tile 25 chains of 444 to 445 flops; top 210 chains, longest 478; shift simulation passes through every chain at both levels | T11, P10 |
-| input and output delays | 450 ps tracks, 400 ps candidates, 500 ps outputs, 1.8 ns AHB-Lite | in the SDCs, counted from the mean clock arrival | P10 |
-| vertex-time latency | at most 120 cycles after the last track | 75 cycles | sign-off bench, P10 |
-| jet latency | at most 300 cycles after the last candidate | 260 cycles at most (183 in the workload) | sign-off bench, P10 |
-| event interval | 150 cycles | 150 cycles, no loss | sign-off bench, P10 |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | tile 0% SLVT, 89.9% RVT; top 0% SLVT, 93.3% RVT (`make check-vt-tile`, `check-vt-top`) | T11, P10 |
-| TT leakage | reported before and after recovery | see Leakage recovery below | T11, P10 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | tile 99.0% lines, 98.7% branches, 96.7% and 90% of mutants; top 99.8%, 99.7%, 86.7% and 80% | T11, P10 |
+| setup after routing, tile, every mode and corner | 0 ps or more | +12.6 ps at SS (func) | T12, bf1cd55 |
+| hold after routing, tile | 0 ps or more | +13.3 ps at FF | T12, bf1cd55 |
+| setup and hold after routing, top | 0 ps or more | setup +5.0 ps at SS, hold +12.6 ps at FF | P12, 98bd73e |
+| flat timing of the whole chip (own check) | 0 ps or more in six sessions | setup +5.0 ps at SS; hold +9.5 ps at FF (func), +12.6 ps (shift) | P12 on T12, 98bd73e |
+| port registers within the window of the mean clock arrival | 50 ps (ASAP7) | tile 39.9 ps; top 16.8 ps in func (23.6 ps in shift, window 500 ps) | T12, P12 |
+| clock-pin slew at TT | 60 ps | tile 47.2 ps, top 41.4 ps | T12, P12 |
+| clean route | no marker | tile 0 (6 iterations), top 0 (5 iterations, and 4 more for the hold patch) | T12, P12 |
+| DRC deck on the GDS | no marker | none at either level | T12, P12 |
+| LVS (pins traced through the GDS) | no short or open | pass at both levels | T12, P12 |
+| slew, load | Liberty's and the SDC's limits | pass at both levels; worst top slew 0.302 ns at SS against 0.32 | T12, P12 |
+| static IR drop at the workload's power | tile 1%, top 2% per rail | tile 0.39%; top 1.50% on VDD and 1.27% on VSS | T12, P12 |
+| power at the workload | reported | tile 14.24 mW; top 150.55 mW, each tile counted at its own run's figure | T12, P12 |
+| tile outline | 1.5:1 die at 60% utilization; die area at most 12,950 um2 | die 138.94 by 92.61 um (1.500), 12,867 um2; 61.7% at the floorplan (own check), 66.9% final | T12 |
+| top outline | L-shape, notch of a third of the width and half the height | 453.6 by 411.48 um, notch of W/3 by H/2 | P12 |
+| fabric clock | 250 MHz, asynchronous, AHB-Lite only | crossings check passes with seven items | P12 |
+| modes | func, shift at 100 MHz | both modes timed at SS, TT and FF by sign-off at both levels | T12, P12 |
+| scan chains | at most 500 flops, within one partition and one clock | tile 25 chains of 444 to 445 flops; top 210 chains, longest 478; shift simulation passes through every chain at both levels | T12, P12 |
+| input and output delays | 450 ps tracks, 400 ps candidates, 500 ps outputs, 1.8 ns AHB-Lite | in the SDCs, counted from the mean clock arrival | P12 |
+| vertex-time latency | at most 120 cycles after the last track | 75 cycles | sign-off bench, P12 |
+| jet latency | at most 300 cycles after the last candidate | 260 cycles at most (183 in the workload) | sign-off bench, P12 |
+| event interval | 150 cycles | 150 cycles, no loss | sign-off bench, P12 |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | tile 0% SLVT, 89.9% RVT; top 0% SLVT, 92.3% RVT (`make check-vt-tile`, `check-vt-top`) | T12, P12 |
+| TT leakage | reported before and after recovery | see Leakage recovery below | T12, P12 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | tile 99.0% lines, 98.7% branches, 96.7% and 90% of mutants; top 99.8%, 99.7%, 86.7% and 80% | T12, P12 |
 
 ## Size
 
@@ -71,9 +73,9 @@ counts are higher:
 
 | level | first estimate | synthesized | placed | run |
 |---|---|---|---|---|
-| tile | 24,000 | 34,645 | 38,578 | T11 |
-| top, own cells | 18,000 | 29,767 | 34,449 | P10 |
-| all levels | 210,000 | | 343,073 (8 x 38,578 + 34,449) | T11, P10 |
+| tile | 24,000 | 34,645 | 38,578 | T12 |
+| top, own cells | 18,000 | 29,767 | 34,167 | P12 |
+| all levels | 210,000 | | 342,791 (8 x 38,578 + 34,167) | T12, P12 |
 
 The corrected plan is a tile of about 36,000 cells and a top of about 32,000
 of its own. The tile holds the 82-entry write buffer and the per-slot
@@ -81,7 +83,7 @@ configuration snapshots, which the plan added after the first estimate
 (design review, R1 to R3, and the specification's write-buffer section), and
 the back end adds 3,933 cells to it from synthesis to its final database (scan
 twins replace flops one for one, so these are tree, hold and repair buffers).
-The top's back end adds 4,682 cells. The top's synthesized count has not been
+The top's back end adds 4,400 cells (P12). The top's synthesized count has not been
 broken down by unit against the estimate.
 
 ## Leakage recovery
@@ -95,21 +97,24 @@ the tiles.
 
 | figure | tile before | tile after | top before | top after |
 |---|---|---|---|---|
-| LVT cells | 15,837 (41.1%) | 3,881 (10.1%) | 7,374 (21.4%) | 2,317 (6.7%) |
-| RVT cells | 22,741 (58.9%) | 34,697 (89.9%) | 27,075 (78.6%) | 32,132 (93.3%) |
+| LVT cells | 15,837 (41.1%) | 3,881 (10.1%) | 7,346 (21.5%) | 2,617 (7.7%) |
+| RVT cells | 22,741 (58.9%) | 34,697 (89.9%) | 26,795 (78.5%) | 31,524 (92.3%) |
 | SLVT cells | 0 | 0 | 0 | 0 |
-| TT leakage, standard cells, mW | 0.0470 | 0.0188 | 0.0197 | 0.0099 |
-| TT leakage with macros, mW | 0.1759 | 0.1477 | 0.5353 | 0.5255 |
-| worst setup at SS, flow's extraction, ps | +15.5 | +15.3 | +14.7 | +5.1 |
-| worst hold at FF, flow's extraction, ps | +7.0 | +11.5 | +2.4 | +2.4 |
+| TT leakage, standard cells, mW | 0.0470 | 0.0188 | 0.0194 | 0.0103 |
+| TT leakage with macros, mW | 0.1759 | 0.1477 | 0.5350 | 0.5259 |
+| worst setup at SS, flow's extraction, ps | +15.5 | +15.3 | +10.7 | +5.0 |
+| worst hold at FF, flow's extraction, ps | +7.0 | +11.5 | -6.4 | -5.1 |
 
 "Before" is the routed database after the ECO stage's LVT swaps on late paths
-(tile 67 cells, top 16), "after" the recovered one; runs T11 and P10. The
-top's hold of +2.4 ps in the flow is on `scan_en` paths, which the flow's
-constraints leave free and sign-off's func mode holds at 0.
+(tile 67 cells, top 8), "after" the recovered one; runs T12 (the same figures
+as T11) and P11, whose ECO database P12 took on. The top's hold in the flow is
+read with the tiles' arcs at an early derate of 0.90 (`runs/closure_3.rst`);
+P12's final stage then put 26 RVT delay cells on the pins still short of
+8 ps, which took it to +8.7 ps.
 
 With each of the eight tiles counted at its own recovered figure (0.1477 mW),
-the top's TT leakage is 1.7071 mW (`make check-vt-top`, P10). Worst setup and
+the top's TT leakage is 1.7075 mW (`make check-vt-top`, P12: 34,167 cells,
+7.7% LVT, 92.3% RVT, 0.5259 mW with its banks). Worst setup and
 hold after recovery, each level alone with its sign-off SDC and extracted
 parasitics, one corner a session (`make timing-reports`, summary in
 `runs/handoff_timing_2.txt`), in ps:
@@ -128,18 +133,14 @@ The flat rows are the whole chip's own check, beside each level's own.
 ## Own checks
 
 The project's own checks (`make checks`, `make check-cases`,
-`flow/check_floorplan.py`) ran in the closure run on T11 and P10: the scan
-shift simulation passes through all 25 tile chains and all 210 top chains, the
-four-state simulation passes, the Vt mix passes at both levels, and the
-floorplan check passes at both levels. Flat timing of the whole chip passes
-setup in all six sessions (func at SS +5.1 ps) and fails hold at FF in both
-modes, by -5.4 ps at one endpoint, `g_tile[7].u_tile/tjet_data[40]` into
-`u_merger.head_data[355]`; the next endpoints read +0.7 to +1.8 ps. The top
-alone reads +5.3 ps on that path: the tile's FF view puts its data 10.7 ps
-later than the tile's netlist does. The fix belongs in the top's flow (hold
-margin on paths from the tiles' outputs from global route on) and needs a new
-top run; it was not made (`runs/closure_2.rst`). In P8 on T9 flat timing had
-failed setup at SS instead (-4.0 ps). Every bad-input case of
+`flow/check_floorplan.py`) ran on T12 and P12 and all pass: the scan shift
+simulation passes through all 25 tile chains and all 210 top chains, the
+four-state simulation passes, the Vt mix passes at both levels, the floorplan
+check passes at both levels, and flat timing of the whole chip passes all six
+sessions (setup at SS +5.0 ps in func; hold at FF +9.5 ps in func and
++12.6 ps in shift). On P11, before the final stage's hold patch, flat timing
+still failed hold at FF by 2.0 ps on the merger's head register, and on P10 by
+5.4 ps (`runs/closure_2.rst`, `runs/closure_3.rst`). Every bad-input case of
 `make check-cases` makes its check fail, as it must.
 
 ## Building and testing
@@ -157,22 +158,25 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels (the top's with six jobs), the tile's flow through placement with early
 views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
-bad case. It passed in 26 minutes at commit 1e9c43a with little else running
-(36 minutes at 2823bc8 beside the closure run, 22 at f3851bf). The top's
-placement on the early views took 18.5 of them; P8's placement, before the
-denser power grid of 09ddb85, took 9.1. The cause has not been studied. `make` builds the tile, `make gds-top` the top, and every
-stage is redone when the content of its inputs changes. The build folder
+bad case. It passed in 22 minutes at commit 98bd73e, in a clean clone with an
+empty HOME, beside the third closure run's final stage and the tile's release
+run (26 minutes at 1e9c43a with little else running). The top's placement,
+which had taken 18.5 minutes in CI at 1e9c43a and 20.5 in P10, took 8.9 in
+P11 with the same script; the cause of the slower runs was not found. `make`
+builds the tile, `make gds-top` the top, and every stage is redone when the
+content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff run` in full at the tile and then at the top, and the own checks with
 their bad cases. Every step runs even when an earlier one fails, and the target
 fails at the end if any did. After a change that moves the main figures,
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The closure
-run used `make -j2 signoff SIGNOFF_FLAGS=--record`; from the tile's start to
-the last verdict it took three hours and twenty minutes of wall time; it was
-begun with the tile alone and restarted three times, keeping the finished
-stages (`runs/closure_2.rst`).
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The third
+closure run used `make -j2 signoff SIGNOFF_FLAGS=--record` on an empty build
+folder, restarted once at the top's global route, and then
+`make -j2 signoff-top own-checks -o signoff-tile` for the top's new final
+stage; from the tile's start to the last verdict it took four hours and
+seventeen minutes of wall time (`runs/closure_3.rst`).
 
 Hand-off: `make timing-reports` writes the ten worst setup and hold paths, the
 port budgets as timed and the electrical summaries for each level, mode and
