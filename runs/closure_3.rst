@@ -189,7 +189,34 @@ them.
 Release runs
 ------------
 
-RELEASE_RUNS
+In the same build folder, with the flow files of 98bd73e and
+``runs/signoff.csv`` as the run's sign-offs had written it (committed in
+b5bc850), on the final databases, with the project's two pending rows for
+flat timing still listed (they name no check of sign-off's, and were removed
+afterwards):
+
+- ``signoff run signoff/vjet_tile.toml --release -j 4 --out
+  build/signoff/vjet_tile_release``: SIGNOFF PASS, 29 checks
+  (``runs/tile_release_3.txt``), beside the top's final stage.
+- ``signoff run signoff/vjet_top.toml --release -j 5 --out
+  build/signoff/vjet_top_release``: SIGNOFF PASS, 31 checks, levels and
+  record among them (``runs/top_release_2.txt``, 70 minutes, beside the top's
+  own sign-off run; its drc check took 4,157 s of them).
+
+``signoff lock`` in the workspace's checkout passes (two locked files, none
+missing or changed).
+
+Hand-off
+--------
+
+In the closure run's build folder, after the runs above:
+``make -o route-top views-top TOP_ROUTE_OPENROAD=...`` (the top's Liberty
+views, which ``make signoff`` does not build; the route was left alone), then
+``make timing-reports HANDOFF_NO_FLOW=1`` (``runs/handoff_timing_3.txt``) and
+``make views-tile-handoff views-top-handoff manifest HANDOFF_NO_FLOW=1``
+(``runs/handoff_manifest_3.txt``). The tile's LEF, its three Liberty views and
+its netlist have the same SHA-256 as T11's in ``runs/handoff_manifest_2.txt``;
+its SPEF and GDS differ, which was not looked into.
 
 Left open and noticed
 ---------------------
@@ -201,3 +228,8 @@ Left open and noticed
   bind in T12.
 - P11's global route stopped its hold repair short of the margin (RSZ-0064)
   with 7 buffers for 282 endpoints; not studied.
+- P12's worst slew at SS is 0.302 ns against 0.32 (5.6% inside), though global
+  route left every pin at least 12.6% inside on its estimate; it passes, and
+  was not looked into.
+- The top's placement took 8.9 minutes in P11 against 20.5 in P10 with the
+  same script; the cause of the slower runs was not found.

@@ -117,16 +117,16 @@ the top's TT leakage is 1.7075 mW (`make check-vt-top`, P12: 34,167 cells,
 7.7% LVT, 92.3% RVT, 0.5259 mW with its banks). Worst setup and
 hold after recovery, each level alone with its sign-off SDC and extracted
 parasitics, one corner a session (`make timing-reports`, summary in
-`runs/handoff_timing_2.txt`), in ps:
+`runs/handoff_timing_3.txt`), in ps:
 
 | level, mode | SS setup / hold | TT setup / hold | FF setup / hold |
 |---|---|---|---|
-| tile T11, func | 12.6 / 34.2 | 235.9 / 22.1 | 301.1 / 13.3 |
-| tile T11, shift | 6575.5 / 40.0 | 6704.9 / 23.5 | 6777.9 / 14.5 |
-| top P10, func | 5.1 / 39.2 | 213.0 / 22.7 | 297.7 / 5.3 |
-| top P10, shift | 89.6 / 39.2 | 386.5 / 22.7 | 547.1 / 5.3 |
-| flat, func | 5.1 / 34.2 | 233.0 / 10.8 | 313.6 / -5.4 |
-| flat, shift | 89.6 / 34.7 | 386.5 / 10.8 | 547.1 / -5.4 |
+| tile T12, func | 12.6 / 34.2 | 235.9 / 22.1 | 301.1 / 13.3 |
+| tile T12, shift | 6575.5 / 40.0 | 6704.9 / 23.5 | 6777.9 / 14.5 |
+| top P12, func | 5.0 / 39.1 | 215.6 / 22.5 | 298.0 / 12.6 |
+| top P12, shift | 83.0 / 39.1 | 379.0 / 22.5 | 544.0 / 12.6 |
+| flat, func | 5.0 / 34.2 | 232.8 / 22.1 | 314.1 / 9.5 |
+| flat, shift | 83.0 / 39.1 | 379.0 / 22.5 | 544.0 / 12.6 |
 
 The flat rows are the whole chip's own check, beside each level's own.
 
@@ -183,13 +183,13 @@ port budgets as timed and the electrical summaries for each level, mode and
 corner, one session each, beside the flat timing of the whole chip;
 `make views-tile-handoff` and `make views-top-handoff` collect LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC per mode and GDS; `make manifest` lists them
-with sizes and SHA-256. On the closure run's databases (T11, P10) they were
-run with `HANDOFF_NO_FLOW=1`, which takes the flow's results as they stand; the
-summary of the 18 sessions is `runs/handoff_timing_2.txt` and the views'
-manifest `runs/handoff_manifest_2.txt` (those of T9 and P8 are the files
-numbered 1). The top's Liberty views are not part of `make signoff`; they were
-built before the manifest with `make -o route-top views-top` (see
-`runs/closure_2.rst`, Hand-off).
+with sizes and SHA-256. On the third closure run's databases (T12, P12) they
+were run with `HANDOFF_NO_FLOW=1`, which takes the flow's results as they
+stand; the summary of the 18 sessions is `runs/handoff_timing_3.txt` and the
+views' manifest `runs/handoff_manifest_3.txt` (those of T11 and P10 are the
+files numbered 2, of T9 and P8 those numbered 1). The top's Liberty views are
+not part of `make signoff`; they were built before the manifest with
+`make -o route-top views-top` and the closure run's router setting.
 
 ## RTL freeze
 
@@ -199,15 +199,19 @@ The tile's die at 60% utilization of the frozen netlist is 138.94 by 92.61 um
 
 ## Release
 
-Release 1.0 is commit 97084b7, the commit of the closure run (T11, P10); the
-commit that carries this section adds its records. From a clean checkout of
-97084b7, `make signoff` and then `signoff run signoff/NAME.toml --release` gave:
+Release 1.1 is commit 98bd73e, whose flow made the third closure run's final
+databases (T12, P12); the commits after it add records only. On those
+databases, `signoff run signoff/NAME.toml --release` gave:
 
 | level | release run | verdict | record |
 |---|---|---|---|
-| vjet_tile | T11, `--release -j 4` | SIGNOFF PASS, 28 checks | `runs/tile_release_2.txt` |
-| vjet_top | P10 on T11, `--release -j 10` | SIGNOFF PASS, 30 checks | `runs/top_release_1.txt` |
+| vjet_tile | T12, `--release -j 4` | SIGNOFF PASS, 29 checks | `runs/tile_release_3.txt` |
+| vjet_top | P12 on T12, `--release -j 5` | SIGNOFF PASS, 31 checks | `runs/top_release_2.txt` |
 
-The project's own flat timing check still misses hold at FF by 5.4 ps at one
-endpoint (Status above); it is listed in `signoff/pending` as the project's
-own row, added after the release runs.
+The project's own checks all pass on the same databases, flat timing of the
+whole chip among them, and `signoff/pending` is empty. P12 was not made by one
+`make signoff` from an empty build folder: its stages up to the ECO stage ran
+at bf1cd55, whose scripts for those stages are the same as 98bd73e's, and its
+final stage at 98bd73e (`runs/closure_3.rst`). Release 1.0 (commit 97084b7,
+T11 and P10) is recorded in `runs/closure_2.rst`; its flat timing missed hold
+by 5.4 ps.
