@@ -121,8 +121,9 @@ route's extraction, with the tiles' arcs at 0.90, every register pin short of
 8 ps of hold at FF gets a delay cell at the pin, sized by its shortfall, where
 setup at SS keeps at least 50 ps; only the new cells are legalized, the nets
 that they cut are rerouted incrementally, and the stage fails on any router
-marker. On P11's ECO database it placed 26 cells (HB1 to HB2) in one round,
-all on the merger's head register, whose setup at SS had 557 to 585 ps; the
+marker. On P11's ECO database it placed 26 cells in one round (11 HB1, 15 HB2),
+24 on the merger's head data register and 2 on its head end and valid bits,
+whose setup at SS had 296 to 585 ps; the
 worst hold at FF in the flow went from -5.1 to +8.7 ps; the router needed four
 iterations (80, 56, 55, 0 markers).
 
@@ -155,7 +156,6 @@ lay at the first tag bank and a hub clock leaf. P12's worst slew is 0.302 ns
 at ``_28482_/Y``, 5.6% inside its limit, where global route's repair had left
 every pin 12.6% inside on its estimate.
 
-
 Own checks
 ----------
 
@@ -184,7 +184,6 @@ On P11 the same flat timing had failed func and shift at FF (hold -2.0 ps) and
 passed the other four sessions. The two project rows of ``signoff/pending``
 (flat timing at FF in func and shift) are removed, since nothing fails under
 them.
-
 
 Release runs
 ------------
@@ -221,9 +220,9 @@ its SPEF and GDS differ, which was not looked into.
 Left open and noticed
 ---------------------
 
-- The hold patch runs a detailed route over the whole top (four iterations,
-  about 25 minutes at four threads for 26 cells), since the router's first
-  pass takes the whole die.
+- The hold patch's detailed route took most of the final stage's 36.6
+  minutes at four threads for 26 cells: its first iteration went over the
+  whole die, and three more followed (80, 56, 55, 0 markers).
 - The tile's flow carries the output hold margin of 846709f, which did not
   bind in T12.
 - P11's global route stopped its hold repair short of the margin (RSZ-0064)
