@@ -160,7 +160,8 @@ views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
 bad case. It passed in 22 minutes at commit 98bd73e, in a clean clone with an
 empty HOME, beside the third closure run's final stage and the tile's release
-run (26 minutes at 1e9c43a with little else running). The top's placement,
+run, and in 26 minutes at 268288f beside the hand-off runs (26 minutes at
+1e9c43a with little else running). The top's placement,
 which had taken 18.5 minutes in CI at 1e9c43a and 20.5 in P10, took 8.9 in
 P11 with the same script; the cause of the slower runs was not found. `make`
 builds the tile, `make gds-top` the top, and every stage is redone when the
