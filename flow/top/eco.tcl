@@ -16,23 +16,6 @@ source $flow_dir/../common/checks.tcl
 source $flow_dir/../common/eco.tcl
 source $flow_dir/../common/recover.tcl
 
-# Tile outputs at the fast corner, for hold repair
-# A tile's timing view gives each output one clock-to-output arc, which write_timing_model builds from the
-# latest arrival at the pin, while flat timing of the whole chip takes the earliest: the tile of run T12
-# alone at FF, without derates or load, sends tjet_data[40] 265.7 ps after its clock on the earliest path
-# and 278.4 ps on the latest (the fall of QN against its rise, and clock buffers 2 to 3% apart between
-# the early and the late analysis), and the view's arc reads 278.8 ps (rise) and 279.6 ps (fall) at its
-# smallest load. Flat timing read hold on that tile output 10.7 ps worse than the top alone (run P10, -5.4
-# against +5.3 ps). The flow times the tiles' arcs
-# with an early derate of 0.90 in place of the SDC's 0.95 (the ratio of the two arrivals, 0.954, with a
-# little more), so that hold repair and recovery see about what flat timing sees. Sign-off's constraints
-# don't carry it.
-set tile_cells [get_cells -filter "ref_name == $tile_master" *]
-if {[llength $tile_cells] != 8} {
-  error "[llength $tile_cells] instances of $tile_master, not 8"
-}
-set_timing_derate -early 0.90 -cell_delay $tile_cells
-
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 report_timing 8_eco_before $reports
 puts [format "extracted: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -42,7 +25,9 @@ puts [format "extracted: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::wo
 # buffers and an incremental route rerouted the whole tile on run T8, so setup, hold and slew are repaired
 # with margins before routing instead. The swaps are applied to the routed database in a session of their
 # own, since extraction drops the router's patches.
-set eco_setup_margin 5
+# Recovery keeps the tile's setup margin: on a clean build a margin of 5 ps took setup at SS from +12.9 to
+# +5.2 ps for 0.009 mW of leakage.
+set eco_setup_margin 15
 set eco_hold_margin 8
 set masters [inst_masters]
 

@@ -4,23 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/backend.tcl
 source $flow_dir/../common/checks.tcl
 
-# Tile outputs at the fast corner, for hold repair
-# A tile's timing view gives each output one clock-to-output arc, which write_timing_model builds from the
-# latest arrival at the pin, while flat timing of the whole chip takes the earliest: the tile of run T12
-# alone at FF, without derates or load, sends tjet_data[40] 265.7 ps after its clock on the earliest path
-# and 278.4 ps on the latest (the fall of QN against its rise, and clock buffers 2 to 3% apart between
-# the early and the late analysis), and the view's arc reads 278.8 ps (rise) and 279.6 ps (fall) at its
-# smallest load. Flat timing read hold on that tile output 10.7 ps worse than the top alone (run P10, -5.4
-# against +5.3 ps). The flow times the tiles' arcs
-# with an early derate of 0.90 in place of the SDC's 0.95 (the ratio of the two arrivals, 0.954, with a
-# little more), so that hold repair and recovery see about what flat timing sees. Sign-off's constraints
-# don't carry it.
-set tile_cells [get_cells -filter "ref_name == $tile_master" *]
-if {[llength $tile_cells] != 8} {
-  error "[llength $tile_cells] instances of $tile_master, not 8"
-}
-set_timing_derate -early 0.90 -cell_delay $tile_cells
-
 # Signals stay on M7 and below, and M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment

@@ -16,8 +16,9 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
 TOP_EARLY_FILES = $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast.lib,$(TOP_TILE_EARLY)/$(file))
 TOP_EARLY_ENV = env TOP_TILE_LEF=$(TOP_TILE_EARLY)/vjet_tile.lef TOP_TILE_LIB_SLOW=$(TOP_TILE_EARLY)/vjet_tile_slow.lib \
 	TOP_TILE_LIB_FAST=$(TOP_TILE_EARLY)/vjet_tile_fast.lib
-# detailed routing shares the machine with the tile's
-TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 5
+# The router's result depends on its thread count, so every stage's count is fixed here and the release is
+# built with these values. Seven leave room for a second build beside this one on fifteen cores.
+TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 7
 TOP_COMMON := flow/common/stage.py flow/common/setup.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB_FAST TOP_TILE_LIB_TYPICAL
 
@@ -106,7 +107,7 @@ final-top: eco-top
 	$(STAGE) --name final-top --stamp $(TOP_BUILD)/9_final.hash --log $(TOP_BUILD)/logs/9_final.log \
 		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/final.tcl flow/common/backend.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final_slow.spef -- \
-		$(OPENROAD) flow/top/final.tcl
+		$(TOP_ROUTE_OPENROAD) flow/top/final.tcl
 
 # The tiles' layout is merged once their flow has streamed it. The kit ships
 # no layout for fakeram7_128x64, nor for the tiles' fakeram_256x64, which
