@@ -115,6 +115,8 @@ FLAT_TOP_NETLIST ?= $(or $(wildcard $(TOP_BUILD)/final.v),$(FLAT_BUILD)/vjet_top
 FLAT_TILE_NETLIST ?= $(or $(wildcard $(TILE_BUILD)/final.v),$(FLAT_BUILD)/vjet_tile.v)
 FLAT_TOP_SPEF_DIR ?= $(TOP_BUILD)
 FLAT_TILE_SPEF_DIR ?= $(TILE_BUILD)
+# the port budgets' reference register is found on the top with the tiles' views
+FLAT_TILE_VIEW_DIR ?= $(TILE_BUILD)
 # the final stages write final_CORNER.spef at the top and vjet_tile_CORNER.spef with the tile's views
 FLAT_TOP_SPEF_PREFIX ?= final_
 FLAT_TILE_SPEF_PREFIX ?= vjet_tile_
@@ -141,9 +143,10 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(FLAT_TOP_SPEF_PREFIX)$$corner.spef \
 	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$(FLAT_TILE_SPEF_PREFIX)$$corner.spef \
-	FLAT_REPORT=$(FLAT_BUILD)/$*/report \
-	FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) TMPDIR=/tmp timeout 1800 $(CHECK_STA) checks/flat_timing/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
-	status=$$?; grep -E "^(flat timing|drivers|Error)" $(FLAT_BUILD)/$*.log; \
+	FLAT_TILE_VIEW=$(FLAT_TILE_VIEW_DIR)/vjet_tile_$$corner.lib \
+	FLAT_REPORT=$(FLAT_BUILD)/$*/report FLAT_STA="$(CHECK_STA)" \
+	FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) TMPDIR=/tmp checks/flat_timing/session.sh > $(FLAT_BUILD)/$*.log 2>&1; \
+	status=$$?; grep -E "^(reference|flat timing|drivers|Error)" $(FLAT_BUILD)/$*.log; \
 	if [ $$status -ne 0 ]; then grep -q "^flat timing FAIL" $(FLAT_BUILD)/$*.log || echo "flat timing FAIL: $* stopped with status $$status"; exit 1; fi
 
 # Before routing, the same sessions run on the placed databases with placement-estimated

@@ -53,6 +53,7 @@ $(HANDOFF_TOP_RUNS): handoff-timing-top-%: $(HANDOFF_TOP_FLOW)
 # stays for the summary, and one without figures is removed, so that the target fails and the session reruns.
 HANDOFF_FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)-$(corner).log))
 HANDOFF_FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) checks/flat_timing/flat_timing.tcl \
+	checks/flat_timing/reference.tcl checks/flat_timing/session.sh $(foreach corner,$(FLAT_CORNERS),$(FLAT_TILE_VIEW_DIR)/vjet_tile_$(corner).lib) \
 	$(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_DIR)/$(FLAT_TOP_SPEF_PREFIX)$(corner).spef \
 		$(FLAT_TILE_SPEF_DIR)/$(FLAT_TILE_SPEF_PREFIX)$(corner).spef) \
 	$(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/vjet_top_$(mode).sdc)

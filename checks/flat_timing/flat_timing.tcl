@@ -76,14 +76,65 @@ if {[llength $missing] + $partial > 0} {
   error "drivers lack parasitics, such as [lrange $missing 0 4]"
 }
 
-# With the tree built, the SDC's port budgets count from the mean clock arrival at the registers, which
-# sdc.tcl measures with propagated clocks once ::clock_tree_built is set; without it they count from the
-# ideal edge, and every port path is off by the whole latency.
+# port budgets
+# With the tree built, the budgets count from the register nearest the mean clock arrival at the top's
+# registers, as sign-off times the top with the tiles' views (reference.tcl names it). Flat, the tiles'
+# registers would join that mean and move the reference about 100 ps later. The SDC is read with each
+# at_mean_arrival call replaced by that register, and the files it sources inlined, so that every call
+# is seen. Without the tree, the budgets count from the ideal edge.
 set ideal [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
-if {!$ideal} {
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+if {$ideal} {
+  read_sdc $::env(FLAT_SDC)
+} else {
+  set references {}
+  set stream [open $::env(FLAT_REFERENCE)]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line clock pin mean
+    set object [sta::find_pin $pin]
+    if {$object eq "NULL" || $object eq ""} {
+      error "reference register pin $pin not found in the flat netlist"
+    }
+    dict set references $clock $object
+    puts "reference $clock: $pin, mean clock arrival at the top's registers $mean ps"
+  }
+  close $stream
+
+  proc flat_reference {clock} {
+    if {![dict exists $::references $clock]} {
+      error "no reference register for clock $clock"
+    }
+    return [list -clock $clock -reference_pin [dict get $::references $clock]]
+  }
+
+  proc flat_sdc_text {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set lines {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file exists $sourced] &&
+          [file normalize $sourced] ne "/opt/signoff/sdc.tcl"} {
+        lappend lines [flat_sdc_text $sourced]
+      } else {
+        lappend lines $line
+      }
+    }
+    return [join $lines \n]
+  }
+
+  set text [flat_sdc_text $::env(FLAT_SDC)]
+  set calls [regsub -all {\[at_mean_arrival\s+(\w+)\]} $text {[flat_reference \1]} text]
+  if {!$calls || [regexp {at_mean_arrival|mean_clock_arrival} $text]} {
+    error "the SDC's port budgets do not all take their reference from at_mean_arrival calls"
+  }
+  set stream [open $report.sdc w]
+  puts $stream $text
+  close $stream
   set ::clock_tree_built 1
+  read_sdc $report.sdc
 }
-read_sdc $::env(FLAT_SDC)
 
 # ideal clocks only for placed databases, which have no clock tree yet
 if {$ideal} {
@@ -93,8 +144,6 @@ if {$ideal} {
 }
 
 # slack
-set report $::env(FLAT_REPORT)
-file mkdir [file dirname $report]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -102,6 +151,59 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set endpoints [llength [sta::endpoints]]
 
 puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps over %d endpoints" $mode $corner $setup $hold $endpoints]
+
+# hold patch list for the top's final stage
+# Each top-level endpoint short of the margin is listed with its own pin. An endpoint inside a tile is
+# listed with the tile's input pin on its path, where a delay cell at the top delays it, and an output
+# port as itself.
+if {[info exists ::env(FLAT_PATCH_LIST)]} {
+  set margin $::env(FLAT_PATCH_MARGIN)
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins
+  }
+  set tile_names [lmap tile $tiles {get_full_name $tile}]
+  set listed {}
+  foreach {endpoint slack pins} $short {
+    set tile ""
+    foreach name $tile_names {
+      if {[string first "$name/" $endpoint] == 0} { set tile $name }
+    }
+    if {$tile eq ""} {
+      set target $endpoint
+    } else {
+      set target ""
+      foreach pin $pins {
+        if {[string first "$tile/" $pin] == 0} {
+          set net [get_full_name [get_nets -of_objects [sta::find_pin $pin]]]
+          set port [string range $net [string length "$tile/"] end]
+          if {[sta::find_pin "$tile/$port"] ne "NULL" && [sta::find_pin "$tile/$port"] ne ""} {
+            set target "$tile/$port"
+          }
+          break
+        }
+      }
+      if {$target eq ""} {
+        set target "unpatchable:$endpoint"
+      }
+    }
+    if {![dict exists $listed $target] || [lindex [dict get $listed $target] 0] > $slack} {
+      dict set listed $target [list $slack $endpoint]
+    }
+  }
+  set stream [open $::env(FLAT_PATCH_LIST).partial w]
+  dict for {target item} $listed {
+    puts $stream [list $target [format %.2f [lindex $item 0]] [lindex $item 1]]
+  }
+  close $stream
+  file rename -force $::env(FLAT_PATCH_LIST).partial $::env(FLAT_PATCH_LIST)
+  puts "flat timing $mode $corner: [dict size $listed] patch pins short of $margin ps of hold"
+}
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   error "no slack figures"
 }

@@ -103,11 +103,20 @@ eco-top: route-top
 		sh -c '$(TOP_ROUTE_OPENROAD) flow/top/eco.tcl && SWAP_DB=$(TOP_BUILD)/8_route.odb \
 			SWAP_LIST=$(TOP_BUILD)/8_eco_swaps.txt SWAP_OUT=$(TOP_BUILD)/8_eco.odb $(OPENROAD) flow/common/apply_swaps.tcl'
 
-final-top: eco-top
+# Hold closure reads flat timing of the whole chip with the routed tile's netlist and parasitics, in the
+# sessions of the project's own check, three at a time.
+TOP_HOLD_STA = sta -no_init -no_splash -threads 2 -exit
+TOP_FLAT_INPUTS = $(TILE_BUILD)/final.v $(foreach corner,slow typical fast,$(TILE_BUILD)/vjet_tile_$(corner).spef \
+	$(TILE_BUILD)/vjet_tile_$(corner).lib) constraints/vjet_top_func.sdc constraints/vjet_top_shift.sdc \
+	checks/flat_timing/session.sh checks/flat_timing/reference.tcl checks/flat_timing/flat_timing.tcl
+
+final-top: eco-top views-tile
 	$(STAGE) --name final-top --stamp $(TOP_BUILD)/9_final.hash --log $(TOP_BUILD)/logs/9_final.log \
-		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/final.tcl flow/common/backend.tcl flow/common/checks.tcl \
+		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) $(TOP_FLAT_INPUTS) flow/top/final.tcl \
+			flow/top/hold_closure.sh flow/top/hold_extract.tcl flow/top/hold_patch.tcl flow/common/backend.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final_slow.spef -- \
-		$(TOP_ROUTE_OPENROAD) flow/top/final.tcl
+		sh -c 'HOLD_OPENROAD="$(TOP_ROUTE_OPENROAD)" HOLD_STA="$(TOP_HOLD_STA)" flow/top/hold_closure.sh && \
+			FINAL_START_DB=$$(cat $(TOP_BUILD)/9_hold/final_start) $(TOP_ROUTE_OPENROAD) flow/top/final.tcl'
 
 # The tiles' layout is merged once their flow has streamed it. The kit ships
 # no layout for fakeram7_128x64, nor for the tiles' fakeram_256x64, which

@@ -1,0 +1,154 @@
+set start_db $::env(HOLD_DB)
+set round_dir $::env(HOLD_DIR)
+set parasitics {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $round_dir/vjet_top.spef
+  }
+}
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/../common/backend.tcl
+source $flow_dir/../common/checks.tcl
+
+# hold patch on the routed database
+# Every register or tile input pin short of its hold margin gets a delay cell at the pin, where setup at SS
+# has room for it. The pins come from two analyses of this round's extraction: this session's, with the
+# tiles' timing views as sign-off reads them, and the flat sessions' of the whole chip, which see each
+# tile's earliest clock-to-output path where the views give its latest. Only the new cells are legalized,
+# and the nets that they touch are routed again.
+set view_margin 8
+set flat_margin $::env(HOLD_FLAT_MARGIN)
+set setup_floor 50
+set round $::env(HOLD_ROUND)
+
+# {pin {shortfall source}} of each pin short of its margin
+# An endpoint without a hierarchy divider is a port, which gets no cell.
+set short {}
+proc note_short {pin shortfall source} {
+  upvar short short
+  if {![dict exists $short $pin] || [lindex [dict get $short $pin] 0] < $shortfall} {
+    dict set short $pin [list $shortfall $source]
+  }
+}
+
+# sign-off's view of the top
+# A later find_timing_paths frees the path ends of an earlier one, so the pins and slacks are read first.
+set view_short {}
+foreach scene {fast slow} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $view_margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend view_short [get_full_name [get_property $path endpoint]] [get_property $path slack] $scene
+  }
+}
+set unpatched {}
+foreach {name slack scene} $view_short {
+  if {[string first / $name] < 0} {
+    lappend unpatched [list $name $slack "view $scene, port"]
+    continue
+  }
+  note_short $name [expr {$view_margin - $slack}] "view $scene [format %.1f $slack]"
+}
+
+# the flat sessions
+foreach list [glob -nocomplain $round_dir/*.pins] {
+  set session [file rootname [file tail $list]]
+  set stream [open $list]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign $line target slack endpoint
+    if {[string match unpatchable:* $target] || [string first / $target] < 0} {
+      lappend unpatched [list $endpoint $slack "flat $session"]
+      continue
+    }
+    note_short $target [expr {$flat_margin - $slack}] "flat $session [format %.1f $slack] at $endpoint"
+  }
+  close $stream
+}
+
+# the delay cell for a shortfall in ps, from the kit's hold buffers at FF
+proc hold_patch_cell {shortfall} {
+  foreach {limit cell} {8 HB1xp67 16 HB2xp67 24 HB3xp67} {
+    if {$shortfall <= $limit} { return ${cell}_ASAP7_75t_R }
+  }
+  return HB4xp67_ASAP7_75t_R
+}
+
+# setup room at each pin, read before any change
+set targets {}
+dict for {name item} $short {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "hold patch pin $name not found in the top's database"
+  }
+  set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+  set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
+  lappend targets [list $name $pin {*}$item $setup]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+}
+set count 0
+set skipped 0
+set touched {}
+set stream [open $reports/9_hold_patch_$round.rpt w]
+puts $stream "hold patch round $round: margins $view_margin ps (views) and $flat_margin ps (flat), setup floor $setup_floor ps at SS"
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+global_route -start_incremental
+foreach target [lsort -index 0 $targets] {
+  lassign $target name pin shortfall source setup
+  if {$setup < $setup_floor} {
+    puts $stream "$name: short by [format %.1f $shortfall] ps ($source), setup [format %.1f $setup] ps, left"
+    incr skipped
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  set cell [hold_patch_cell $shortfall]
+  lappend touched [[$iterm getNet] getName]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_patch_${round}_$count -net_name hold_patch_net_${round}_$count
+  puts $stream "$name: short by [format %.1f $shortfall] ps ($source), setup [format %.1f $setup] ps, $cell"
+  incr count
+}
+foreach item $unpatched {
+  puts $stream "[lindex $item 0]: hold [format %.1f [lindex $item 1]] ps ([lindex $item 2]), no pin to patch"
+}
+puts $stream "delay cells: $count; pins left for setup: $skipped; endpoints without a pin: [llength $unpatched]"
+close $stream
+puts "hold patch round $round: [llength $targets] pins short, $count delay cells, $skipped left for setup, [llength $unpatched] without a pin"
+
+set counter [open $round_dir/patch.count w]
+puts $counter $count
+close $counter
+if {!$count} {
+  global_route -end_incremental
+  exit 0
+}
+
+# only the new cells move
+foreach inst $placed { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $placed { $inst setPlacementStatus PLACED }
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/9_hold_patch_$round.congestion.rpt
+detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "hold patch round $round: routing violations $violations"
+if {$violations} {
+  error "the hold patch's route left $violations markers"
+}
+global_connect
+check_legal
+write_stage $::env(HOLD_OUT)
