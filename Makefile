@@ -61,3 +61,5 @@ print-%:
 	@echo $($*)
 -include checks/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
+-include eco/layout.mk

@@ -1,0 +1,46 @@
+# The ECO's layouts, from the release's final databases as make signoff builds them
+ECO_LAYOUT := $(BUILD)/eco
+ECO_TILE := $(ECO_LAYOUT)/vjet_tile
+ECO_TOP := $(ECO_LAYOUT)/vjet_top
+
+.PHONY: eco-layout-tile eco-layout-views
+
+eco-layout-tile: final-tile
+	@$(STAGE) --name eco-layout-tile --stamp $(ECO_TILE)/eco.hash --log $(ECO_TILE)/logs/eco.log \
+		--inputs $(TILE_BUILD)/final.odb $(TILE_BACKEND) flow/common/eco.tcl flow/common/recover.tcl flow/common/apply_swaps.tcl \
+			eco/tile.tcl eco/tile_final.tcl eco/edit.tcl \
+		--outputs $(foreach file,final.odb final.def final.v final.spef final.gds,$(ECO_TILE)/$(file)) -- \
+		sh -c 'ECO_START=$(TILE_BUILD)/final.odb ECO_BUILD=$(ECO_TILE) $(TILE_ROUTE_OPENROAD) eco/tile.tcl && \
+			SWAP_DB=$(ECO_TILE)/eco_routed.odb SWAP_LIST=$(ECO_TILE)/eco_swaps.txt SWAP_OUT=$(ECO_TILE)/final.odb \
+				$(TILE_OPENROAD) flow/common/apply_swaps.tcl && \
+			ECO_BUILD=$(ECO_TILE) $(TILE_OPENROAD) eco/tile_final.tcl && \
+			python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+				--output $(ECO_TILE)/klayout.lyt --reference-dir $(ECO_TILE) --lef-files $(TILE_LEFS) && \
+			GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=vjet_tile -rd in_def=$(ECO_TILE)/final.def \
+				-rd in_files="$(TILE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(ECO_TILE)/final.gds \
+				-rd tech_file=$(ECO_TILE)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py'
+
+# the ECO tile's views for the top, one corner a session
+eco-layout-views: eco-layout-tile
+	@$(STAGE) --name eco-layout-views --stamp $(ECO_TILE)/views.hash --log $(ECO_TILE)/logs/views.log \
+		--inputs $(ECO_TILE)/final.odb $(TILE_BACKEND) flow/tile/views.tcl \
+		--outputs $(ECO_TILE)/vjet_tile.lef $(foreach corner,slow typical fast,$(ECO_TILE)/vjet_tile_$(corner).lib $(ECO_TILE)/vjet_tile_$(corner).spef) -- \
+		sh -c 'for corner in slow typical fast; do TILE_BUILD=$(ECO_TILE) VIEW_CORNER=$$corner $(TILE_OPENROAD) flow/tile/views.tcl || exit 1; done'
+
+# the patched RTL synthesized for the ECO's equivalence check, with the tile's flow and the ECO tile's views
+ECO_SYNTH := $(ECO_LAYOUT)/synth
+.PHONY: eco-synth eco-layout-top eco-signoff
+eco-synth: eco-tree eco-layout-views
+	ln -sfn ../.. $(ECO_TREE)/build
+	$(MAKE) -C $(ECO_TREE) synth-tile TILE_BUILD=$(ROOT)/$(ECO_SYNTH)/vjet_tile
+	$(MAKE) -C $(ECO_TREE) synth-top TOP_BUILD=$(ROOT)/$(ECO_SYNTH)/vjet_top TOP_TILE_VIEWS=$(ROOT)/$(ECO_TILE) TOP_TILE_STAGE=
+
+eco-layout-top: final-top eco-layout-views
+	@$(STAGE) --name eco-layout-top --stamp $(ECO_TOP)/eco.hash --log $(ECO_TOP)/logs/eco.log \
+		--inputs $(TOP_BUILD)/final.odb $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast.lib,$(ECO_TILE)/$(file)) \
+			$(TOP_COMMON) flow/common/backend.tcl flow/common/checks.tcl eco/top.tcl eco/edit.tcl \
+		--outputs $(foreach file,final.odb final.def final.v final_slow.spef,$(ECO_TOP)/$(file)) -- \
+		env ECO_START=$(TOP_BUILD)/final.odb ECO_BUILD=$(ECO_TOP) TOP_TILE_LEF=$(ECO_TILE)/vjet_tile.lef \
+			TOP_TILE_LIB_SLOW=$(ECO_TILE)/vjet_tile_slow.lib TOP_TILE_LIB_FAST=$(ECO_TILE)/vjet_tile_fast.lib \
+			$(TOP_ROUTE_OPENROAD) eco/top.tcl
+	$(MAKE) gds-top TOP_BUILD=$(ECO_TOP) TOP_TILE_VIEWS=$(ECO_TILE) -o final-top
