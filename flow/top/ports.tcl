@@ -71,11 +71,12 @@ proc bus_registers { tiles patterns } {
       }
       set inst [driving_register [$iterm getNet]]
       if { $inst ne "" } {
-        lappend found $inst
+        dict set found [$inst getName] $inst
       }
     }
   }
-  lsort -unique $found
+  # by name, since an object's handle holds its address, which changes from run to run
+  lmap name [lsort [dict keys $found]] { dict get $found $name }
 }
 
 # slots on a coarse lattice of the rows, two rows apart, so that buffers fit between the registers
