@@ -18,11 +18,13 @@ TILE_BACKEND := $(TILE_COMMON) flow/common/checks.tcl flow/common/floorplan.tcl 
 
 tile: views-tile
 
+# The netlist leaves out the source attributes, which name the checkout's path, so that later stages' stamps
+# don't depend on where the tree lies.
 synth-tile:
 	@$(STAGE) --name synth-tile --stamp $(TILE_BUILD)/1_synth.hash --log $(TILE_BUILD)/logs/1_synth.log \
 		--inputs $(TILE_RTL) flow/tile/config.mk constraints/vjet_tile_flow.sdc \
 		--outputs $(TILE_BUILD)/1_synth.v -- \
-		sh -c '$(TILE_SYNTH) clean_synth synth && cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v && \
+		sh -c '$(TILE_SYNTH) clean_synth synth && grep -v -F "(* src = " $(TILE_RESULTS)/1_2_yosys.v > $(TILE_BUILD)/1_synth.v && \
 			cp $(TILE_BUILD)/orfs/reports/asap7/vjet_tile/base/synth_stat.txt $(TILE_BUILD)/1_synth.stat'
 
 floorplan-tile: synth-tile

@@ -35,12 +35,13 @@ TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/vjet_top/base
 
 top: gds-top views-top
 
-# the top starts from the placed tile's early views, and its tree waits for the routed tile's views
+# The top starts from the placed tile's early views, and its tree waits for the routed tile's views. The
+# netlist leaves out the source attributes, which name the checkout's path.
 synth-top: $(TOP_TILE_STAGE)
 	$(STAGE) --name synth-top --stamp $(TOP_BUILD)/1_synth.hash --log $(TOP_BUILD)/logs/1_synth.log \
 		--inputs $(TOP_RTL) $(TOP_TILE_EARLY)/vjet_tile.lef $(TOP_TILE_EARLY)/vjet_tile_slow.lib flow/top/config.mk flow/top/top.mk $(TOP_SDC) \
 		--outputs $(TOP_NETLIST) -- \
-		sh -c '$(TOP_SYNTH) clean_synth synth && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_NETLIST) && \
+		sh -c '$(TOP_SYNTH) clean_synth synth && grep -v -F "(* src = " $(TOP_RESULTS)/1_2_yosys.v > $(TOP_NETLIST) && \
 			cp $(TOP_BUILD)/orfs/reports/asap7/vjet_top/base/synth_stat.txt $(TOP_BUILD)/1_synth.stat'
 
 floorplan-top: synth-top
