@@ -33,16 +33,26 @@ set cell_kind R
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 global_route -start_incremental
 
+# Each threshold bit feeds four comparators across the seed tree, so it goes through a buffer at its
+# register: loaded directly, the registers' pins reached 335 ps of slew against the limit of 320.
+set limits {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set register [lindex $threshold $bit]
+  set net [eco_new_net eco_seed_limit_$bit]
+  eco_cell BUFx4_ASAP7_75t_$cell_kind eco_seed_limit_$bit [eco_centre [list $register]] \
+    [list A [eco_pin_net $register QN] Y $net]
+  lappend limits $net
+}
+
 set terms {}
 for {set group 0} {$group < 4} {incr group} {
   set valid [eco_instance "$tree.group_valid\\\[$group\\\]"]
   set matches {}
   for {set bit 0} {$bit < 16} {incr bit} {
     set register [eco_instance "$tree.group_pt\\\[[expr {16 * $group + $bit}]\\\]"]
-    set limit [lindex $threshold $bit]
     set match [eco_new_net eco_seed_match_${group}_$bit]
     eco_cell XNOR2x1_ASAP7_75t_$cell_kind eco_seed_xnor_${group}_$bit [eco_centre [list $register]] \
-      [list A [eco_pin_net $register QN] B [eco_pin_net $limit QN] Y $match]
+      [list A [eco_pin_net $register QN] B [lindex $limits $bit] Y $match]
     lappend matches $match
   }
   set quarters {}

@@ -25,11 +25,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 96
+max = 112
 
 [[goal]]
 figure = "nets_rerouted"
-max = 182
+max = 198
 
 [[mode]]
 name = "func"

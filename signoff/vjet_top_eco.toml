@@ -30,11 +30,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 17
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 39
 
 [[mode]]
 name = "func"
