@@ -238,7 +238,15 @@ The hand-off SDCs source the sign-off tool's ``sdc.tcl`` script and take the
 reference of every budget from its ``at_mean_arrival`` procedure. After the
 clock tree, the procedure names at every corner the register whose clock
 arrival lies nearest the mean of that clock's registers, and the budgets are
-set with that register as reference pin. A chip team that reads these SDCs
+set with that register as reference pin. The registers counted are the top
+level's own, those that the macro's tree clocks directly: sign-off times the top
+with the tiles' timing views, in which no tile register appears, and the port
+paths end and start only at the hub's registers, which the port-register window
+below holds around that same mean. A timing of the whole chip with the tiles'
+netlists must take the same register, not the mean over every register of the
+chip, which lies about 100 ps later at FF because of the tiles' own trees. The
+project's flat timing check finds the register on the top with the tiles' views
+first, and then reads the SDC with it. A chip team that reads these SDCs
 needs that script. Without it, the ``at_mean_arrival`` calls are replaced by
 plain ``-clock`` options, and every input delay is raised and every output
 delay lowered by the measured mean arrival of its clock at the corner. The
@@ -491,11 +499,11 @@ of the tile's timing views matters to a chip that times the block by them
 alone: each clock-to-output arc is the tile's latest arrival at the pin,
 while the earliest path can be about 5% sooner (T12's ``tjet_data[40]`` at
 FF: 278.4 ps on its latest path, 265.7 ps on its earliest, without derates).
-The top's flow therefore times the tiles' arcs with an early derate of 0.90
-in place of 0.95, and its final stage patches hold on the routed database
-against that; an integrator who times the tile by its view should do the
-same or keep about 5% of those arcs as extra hold margin. The following
-limits stand apart from that property.
+The top's final stage therefore closes hold on the routed database against
+flat timing of the whole chip, with the tiles' netlists and parasitics, as well
+as against sign-off's timing with the views. An integrator who times the tile
+by its view alone should keep about 5% of those arcs as extra hold margin.
+The following limits stand apart from that property.
 
 * The kit's SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x64``, are
   estimates with a typical timing view only, which stands in for every corner

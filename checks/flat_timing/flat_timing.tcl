@@ -204,6 +204,30 @@ if {[info exists ::env(FLAT_PATCH_LIST)]} {
   file rename -force $::env(FLAT_PATCH_LIST).partial $::env(FLAT_PATCH_LIST)
   puts "flat timing $mode $corner: [dict size $listed] patch pins short of $margin ps of hold"
 }
+
+# Cells of the top on paths short of the setup margin, for the final stage to speed up. A cell inside a
+# tile has the tile's instance name and a hierarchy divider in its own.
+if {[info exists ::env(FLAT_SPEED_LIST)]} {
+  set margin $::env(FLAT_SPEED_MARGIN)
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    foreach point [get_property $path points] {
+      set name [get_full_name [[get_property $point pin] instance]]
+      if {[string first / $name] >= 0 || $name eq ""} continue
+      if {![dict exists $cells $name] || [dict get $cells $name] > $slack} {
+        dict set cells $name $slack
+      }
+    }
+  }
+  set stream [open $::env(FLAT_SPEED_LIST).partial w]
+  dict for {name slack} $cells {
+    puts $stream [list $name [format %.2f $slack]]
+  }
+  close $stream
+  file rename -force $::env(FLAT_SPEED_LIST).partial $::env(FLAT_SPEED_LIST)
+  puts "flat timing $mode $corner: [dict size $cells] top cells on paths short of $margin ps of setup"
+}
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   error "no slack figures"
 }

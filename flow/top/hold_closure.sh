@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Hold closure on the routed top, in rounds: extraction, the flat sessions of the whole chip in both modes at
-# every corner, and a patch from this round's pins; the last round only times. The stage fails when a flat
+# every corner, and a patch from this round's pins and late cells; the last round only times. The stage fails when a flat
 # session still misses, so that no layout that it passes on can fail flat timing.
 # Environment: TOP_BUILD TILE_BUILD HOLD_OPENROAD HOLD_STA
 set -uo pipefail
@@ -9,6 +9,7 @@ cd "$(dirname "$0")/../.."
 work=$TOP_BUILD/9_hold
 rounds=3
 flat_margin=4
+setup_margin=5
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -28,12 +29,14 @@ sessions() {
       FLAT_TILE_NETLIST=$TILE_BUILD/final.v FLAT_TILE_SPEF=$TILE_BUILD/vjet_tile_$1.spef \
       FLAT_TILE_VIEW=$TILE_BUILD/vjet_tile_$1.lib FLAT_REPORT='"$dir"'/$0-$1/report FLAT_STA="$HOLD_STA" \
       FLAT_PATCH_LIST='"$dir"'/$0-$1.pins FLAT_PATCH_MARGIN='"$flat_margin"' \
+      FLAT_SPEED_LIST='"$dir"'/$0-$1.speed FLAT_SPEED_MARGIN='"$setup_margin"' \
       checks/flat_timing/session.sh > '"$dir"'/$0-$1.log 2>&1; exit 0'
   for mode in func shift; do
     for corner in fast typical slow; do
       grep -h "^flat timing $mode $corner: setup" "$dir/$mode-$corner.log" ||
         fail "flat session $mode $corner ended without figures, log $dir/$mode-$corner.log"
       test -f "$dir/$mode-$corner.pins" || fail "flat session $mode $corner wrote no pin list"
+      test -f "$dir/$mode-$corner.speed" || fail "flat session $mode $corner wrote no cell list"
     done
   done
 }

@@ -20,6 +20,37 @@ set flat_margin $::env(HOLD_FLAT_MARGIN)
 set setup_floor 50
 set round $::env(HOLD_ROUND)
 
+# late paths of the flat sessions
+# A tile input's setup check in the tile's view can read better than the tile's netlist (run P13 at SS:
+# +16.0 ps with the views, -21.9 ps flat on a broadcast register into tile 7). The top's RVT cells on the
+# flat sessions' late paths take their LVT twins, which keep the layout, ahead of the hold analysis, so
+# that any hold cost is patched in this round.
+set swaps 0
+foreach list [glob -nocomplain $round_dir/*.speed] {
+  set stream [open $list]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    set name [lindex $line 0]
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "late cell $name not found in the top's database"
+    }
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $cell -> base] || [string match ICG* $cell]} continue
+    set clock 0
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] ne "input" && [sta::is_clock $pin]} { set clock 1 }
+    }
+    if {$clock || [get_lib_cells -quiet ${base}_ASAP7_75t_L] eq ""} continue
+    if {![replace_cell $inst ${base}_ASAP7_75t_L]} {
+      error "replace_cell refused $name to ${base}_ASAP7_75t_L"
+    }
+    incr swaps
+  }
+  close $stream
+}
+puts "hold patch round $round: $swaps cells to LVT on the flat sessions' late paths"
+
 # {pin {shortfall source}} of each pin short of its margin
 # An endpoint without a hierarchy divider is a port, which gets no cell.
 set short {}
@@ -122,15 +153,18 @@ foreach target [lsort -index 0 $targets] {
 foreach item $unpatched {
   puts $stream "[lindex $item 0]: hold [format %.1f [lindex $item 1]] ps ([lindex $item 2]), no pin to patch"
 }
-puts $stream "delay cells: $count; pins left for setup: $skipped; endpoints without a pin: [llength $unpatched]"
+puts $stream "delay cells: $count; pins left for setup: $skipped; endpoints without a pin: [llength $unpatched]; cells to LVT: $swaps"
 close $stream
 puts "hold patch round $round: [llength $targets] pins short, $count delay cells, $skipped left for setup, [llength $unpatched] without a pin"
 
 set counter [open $round_dir/patch.count w]
-puts $counter $count
+puts $counter [expr {$count + $swaps}]
 close $counter
 if {!$count} {
   global_route -end_incremental
+  if {$swaps} {
+    write_stage $::env(HOLD_OUT)
+  }
   exit 0
 }
 
