@@ -14,7 +14,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
-optimize_mirroring
 global_connect
 check_legal
 check_supplies

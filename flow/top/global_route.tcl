@@ -36,7 +36,6 @@ for { set round 1 } { 1 } { incr round } {
     break
   }
 }
-optimize_mirroring
 global_connect
 check_legal
 check_supplies
