@@ -243,10 +243,11 @@ level's own, those that the macro's tree clocks directly: sign-off times the top
 with the tiles' timing views, in which no tile register appears, and the port
 paths end and start only at the hub's registers, which the port-register window
 below holds around that same mean. A timing of the whole chip with the tiles'
-netlists must take the same register, not the mean over every register of the
-chip, which lies about 100 ps later at FF because of the tiles' own trees. The
-project's flat timing check finds the register on the top with the tiles' views
-first, and then reads the SDC with it. A chip team that reads these SDCs
+netlists must take the same register, not the one nearest the mean over every
+register of the chip, which lies elsewhere (in one build at FF, 357.9 ps over
+the whole chip and at a register inside a tile, against 376.4 ps over the top's
+registers). The project's flat timing check finds the register on the top with
+the tiles' views first, and then reads the SDC with it. A chip team that reads these SDCs
 needs that script. Without it, the ``at_mean_arrival`` calls are replaced by
 plain ``-clock`` options, and every input delay is raised and every output
 delay lowered by the measured mean arrival of its clock at the corner. The

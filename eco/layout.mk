@@ -33,7 +33,7 @@ ECO_SYNTH := $(ECO_LAYOUT)/synth
 eco-synth: eco-tree eco-layout-views
 	ln -sfn ../.. $(ECO_TREE)/build
 	$(MAKE) -C $(ECO_TREE) synth-tile TILE_BUILD=$(ROOT)/$(ECO_SYNTH)/vjet_tile
-	$(MAKE) -C $(ECO_TREE) synth-top TOP_BUILD=$(ROOT)/$(ECO_SYNTH)/vjet_top TOP_TILE_VIEWS=$(ROOT)/$(ECO_TILE) TOP_TILE_STAGE=
+	$(MAKE) -C $(ECO_TREE) synth-top TOP_BUILD=$(ROOT)/$(ECO_SYNTH)/vjet_top TOP_NETLIST=$(ROOT)/$(ECO_SYNTH)/vjet_top/1_synth.v TOP_TILE_VIEWS=$(ROOT)/$(ECO_TILE) TOP_TILE_STAGE=
 
 eco-layout-top: final-top eco-layout-views
 	@$(STAGE) --name eco-layout-top --stamp $(ECO_TOP)/eco.hash --log $(ECO_TOP)/logs/eco.log \

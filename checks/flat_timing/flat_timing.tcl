@@ -79,9 +79,10 @@ if {[llength $missing] + $partial > 0} {
 # port budgets
 # With the tree built, the budgets count from the register nearest the mean clock arrival at the top's
 # registers, as sign-off times the top with the tiles' views (reference.tcl names it). Flat, the tiles'
-# registers would join that mean and move the reference about 100 ps later. The SDC is read with each
-# at_mean_arrival call replaced by that register, and the files it sources inlined, so that every call
-# is seen. Without the tree, the budgets count from the ideal edge.
+# registers would join that mean and move the reference (run P13, func at FF: 357.9 ps over the whole chip,
+# at a register inside a tile, against 376.4 ps over the top's registers). The SDC is read with each
+# at_mean_arrival call replaced by that register, and the files it sources inlined, so that every call is
+# seen. Without the tree, the budgets count from the ideal edge.
 set ideal [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
