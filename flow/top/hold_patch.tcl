@@ -172,12 +172,57 @@ if {!$count} {
 foreach inst $placed { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $placed { $inst setPlacementStatus PLACED }
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+
+# The router stopped on run P13 with pins of untouched neighbours left without an access point (DRT-1231),
+# so the signal nets of every cell beside a new one are routed again too, and a pin that the router still
+# names has its net's wire taken up before one more try. The router's messages are read from this
+# session's log.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[string match hold_patch_${round}_* [$inst getName]]} { lappend new_cells $inst }
 }
+set reach [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach cell $new_cells {
+    set near [$cell getBBox]
+    if {[$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax] ||
+        [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+    }
+    break
+  }
+}
+proc take_up {names} {
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+take_up $touched
+puts "hold patch round $round: [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/9_hold_patch_$round.congestion.rpt
-detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1} message]} break
+  set stream [open $round_dir/patch.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set names {}
+  foreach {-> pin} $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+  }
+  if {$attempt == 3 || ![llength $names]} {
+    error "the hold patch's route stopped: $message"
+  }
+  puts "hold patch round $round: route attempt $attempt stopped, [llength [lsort -unique $names]] nets of pins without access taken up"
+  take_up $names
+}
 set violations [drt::detailed_route_num_drvs]
 puts "hold patch round $round: routing violations $violations"
 if {$violations} {
