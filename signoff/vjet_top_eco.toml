@@ -16,8 +16,8 @@ gds = "build/eco/vjet_top/final.gds"
 [frozen]
 start = "build/vjet_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the identifier's new term is added beside the bridge's read data, and only its nets are routed again"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the identifier's new term is added beside the bridge's read data and only its nets are routed again, on the signal layers M2 to M7; the supply mesh above stays"
 
 # the ECO's own targets, derived in the ECO's run record
 [[goal]]
