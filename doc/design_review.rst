@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
-those of runs P8 to P10, and C17 in those of runs P11 and P12. Each row gives
+those of runs P8 to P10, C17 in those of runs P11 and P12, and C18 to C25 in
+a clean rebuild of the release and the clean builds T13 and P13. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -309,3 +310,87 @@ unless another run is named.
      - The final stage's hold patch on the routed database (C16). Why the
        repair stopped short was not studied.
      - the top's final stage and flat timing, run P12
+   * - C18
+     - The documented ``make -j2 signoff`` did not rebuild the release: P11
+       and P12 were routed at ten threads by a variable on the command line,
+       the makefile's default was five, and the router's result depends on its
+       thread count.
+     - high
+     - Every stage's thread count is fixed in the makefiles (the top's route,
+       ECO and final stages at seven, which leaves room for a second build),
+       and the README's command carries no variable.
+     - the clean builds of T13 and P13, whose stamps name each command
+   * - C19
+     - Two clean builds at different paths gave different top layouts. The
+       levels' netlists carried Yosys's source attributes, which name the
+       checkout's path, so every later stage's stamp differed while its output
+       did not. The top's scan stage placed the broadcast registers in the
+       order of their object handles, which hold their addresses, so three
+       runs on one database gave three placements. The top's placement mirrored
+       cells with ``optimize_mirroring`` after repair in the same session,
+       which gave two runs on one database, identical up to that command,
+       different results.
+     - high
+     - The netlists leave out the source attributes, the broadcast registers
+       are taken in name order, and the top mirrors no cells. Two runs of the
+       scan stage on one database then wrote the same database, and two
+       pipelines from it the same databases through placement, the tree and
+       global route. Routing and the later stages were not run twice.
+     - ``flow/compare_builds.py`` on builds T13 and P13 and on the pipelines
+       (``runs/closure_4.rst``)
+   * - C20
+     - Flat timing of the whole chip took the port budgets' reference from the
+       register nearest the mean clock arrival of every register of the chip,
+       tiles included, while sign-off, which times the top with the tiles'
+       views, takes it from the top's registers (func at FF on P13: 357.9 ps
+       at a register inside a tile, against 376.4 ps at a hub register).
+     - medium
+     - The port contract counts from the top's registers, which the
+       port-register window holds around the same mean (integration notes,
+       section Clocks and port budgets). The flat check finds that register
+       on the top with the views and reads the SDC with it.
+     - flat timing (own check), run P13
+   * - C21
+     - The top's hold closure relied on an early derate of 0.90 on the tiles'
+       arcs chosen to approximate flat timing, so a layout that passed the
+       flow could still fail flat timing (the clean rebuild of the release:
+       -0.8 ps at FF).
+     - high
+     - The derate is gone. The final stage closes hold in rounds on the routed
+       database against both flat timing of the whole chip, in the sessions
+       of the own check, and sign-off's timing with the views, and fails if a
+       flat session still misses on what it hands on.
+     - the top's final stage, run P13
+   * - C22
+     - The top's leakage recovery spent setup down to +5.2 ps at SS for
+       0.009 mW of the top's standard-cell leakage against 1.7 mW for the
+       chip at TT.
+     - low
+     - Recovery keeps the tile's setup margin of 15 ps. P13: setup at SS
+       +19.0 to +16.0 ps, the top's standard-cell leakage 0.0197 to 0.0105 mW.
+     - the top's ECO stage and its recovery table, run P13
+   * - C23
+     - The top's timing views were built only by a command that named the
+       closure run's router setting, since the views' stage redid the route
+       at another thread count.
+     - low
+     - The thread counts are fixed in the makefiles (C18), so the hand-off
+       targets after ``make signoff`` find every stage up to date.
+     - not yet shown on a clean build; listed in the README
+   * - C24
+     - A tile input's setup check in the tile's view read better than the
+       tile's netlist: P13 met setup at SS by 16.0 ps with the views and missed
+       by 21.9 ps flat, on a broadcast register into tile 7.
+     - medium
+     - The flat sessions list the top's cells on paths short of 5 ps of setup,
+       and the final stage gives them their LVT twins ahead of each hold
+       patch.
+     - the top's final stage, run P13
+   * - C25
+     - The hold patch's incremental route stopped on P13 with two scan inputs
+       beside a new delay cell left without an access point (DRT-1231).
+     - medium
+     - The nets of the cells beside each new delay cell are routed again too,
+       and a pin that the router names has its net taken up before one more
+       try.
+     - the top's final stage, run P13

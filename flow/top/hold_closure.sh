@@ -52,7 +52,16 @@ for round in $(seq 0 $rounds); do
     break
   fi
   HOLD_DB=$db HOLD_DIR=$dir HOLD_ROUND=$round HOLD_FLAT_MARGIN=$flat_margin HOLD_OUT=$work/patch_$round.odb \
-    $HOLD_OPENROAD flow/top/hold_patch.tcl > "$dir/patch.log" 2>&1 || fail "patch round $round failed, log $dir/patch.log"
+    $HOLD_OPENROAD flow/top/hold_patch.tcl > "$dir/patch.log" 2>&1
+  status=$?
+  # the route, once more in a fresh session, where a pin without an access point stopped it
+  if [ $status -eq 3 ]; then
+    grep -h "^hold patch round" "$dir/patch.log"
+    HOLD_DIR=$dir HOLD_OUT=$work/patch_$round.odb $HOLD_OPENROAD flow/top/hold_reroute.tcl > "$dir/reroute.log" 2>&1
+    status=$?
+    grep -h "^hold reroute" "$dir/reroute.log"
+  fi
+  [ $status -eq 0 ] || fail "patch round $round failed, logs $dir/patch.log and $dir/reroute.log"
   grep -h "^hold patch round" "$dir/patch.log"
   count=$(cat "$dir/patch.count")
   if [ "$count" = 0 ]; then

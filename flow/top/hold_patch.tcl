@@ -173,10 +173,8 @@ foreach inst $placed { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $placed { $inst setPlacementStatus PLACED }
 
-# The router stopped on run P13 with pins of untouched neighbours left without an access point (DRT-1231),
-# so the signal nets of every cell beside a new one are routed again too, and a pin that the router still
-# names has its net's wire taken up before one more try. The router's messages are read from this
-# session's log.
+# The router stopped on run P13 with pins left without an access point (DRT-1231), so the signal nets of
+# every cell beside a new one are routed again too.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[string match hold_patch_${round}_* [$inst getName]]} { lappend new_cells $inst }
@@ -204,8 +202,11 @@ proc take_up {names} {
 take_up $touched
 puts "hold patch round $round: [llength [lsort -unique $touched]] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/9_hold_patch_$round.congestion.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1} message]} break
+
+# A pin that the router names without an access point stops it. In this session a second try kept 65
+# markers (P13), so the database goes to a fresh session (hold_reroute.tcl) with those pins' nets named.
+write_stage $round_dir/preroute.odb
+if {[catch {detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1} message]} {
   set stream [open $round_dir/patch.log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
   close $stream
@@ -217,11 +218,14 @@ for {set attempt 1} {1} {incr attempt} {
     set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
   }
-  if {$attempt == 3 || ![llength $names]} {
+  if {![llength $names]} {
     error "the hold patch's route stopped: $message"
   }
-  puts "hold patch round $round: route attempt $attempt stopped, [llength [lsort -unique $names]] nets of pins without access taken up"
-  take_up $names
+  set stream [open $round_dir/no_access.txt a]
+  puts $stream [join [lsort -unique $names] \n]
+  close $stream
+  puts "hold patch round $round: route stopped on [llength [lsort -unique $names]] nets of pins without access"
+  exit 3
 }
 set violations [drt::detailed_route_num_drvs]
 puts "hold patch round $round: routing violations $violations"

@@ -24,12 +24,19 @@ SIGNOFF PASS at both levels (see Release below). Flat timing of the whole chip
 passes all six mode and corner sessions (hold at FF +9.5 ps in func, +12.6 ps
 in shift), which the previous closure run (T11, P10) missed by 5.4 ps.
 
-The tile's timing view gives each output its latest clock-to-output arrival,
-while flat timing takes the earliest, about 5% sooner; the top's flow now
-times the tiles' arcs with an early derate of 0.90 in place of 0.95, and its
-final stage patches hold on the routed database with delay cells (26 in P12).
-An integrator who times the tile by its view should allow the same
-(integration notes, Known limits and open items).
+Release 1.1 is what is signed off. The flow has changed since, so that one
+`make -j2 signoff` from a clean clone rebuilds the design the same way
+wherever the clone lies (record `runs/closure_4.rst`, design review C18 to
+C25): every stage's thread count is fixed in the makefiles; the netlists carry
+no source path; the top places its broadcast registers in name order and
+mirrors no cells, which made two runs on one input differ; the top's recovery
+keeps 15 ps of setup; and the top's final stage closes hold, and the setup
+that the tiles' views misread, against flat timing of the whole chip in rounds
+on the routed database, in place of the early derate of 0.90 on the tiles'
+arcs. Flat timing now takes the port budgets' reference register from the
+top's own registers, as sign-off does. Release 1.2, the clean rebuild at these
+commits with a second build at another path to compare, has not been run yet;
+the clean builds T13 and P13 that found these causes ran at ae46e0b.
 
 ## Targets and results
 
