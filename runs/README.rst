@@ -34,6 +34,8 @@ P10        97084b7   final        +5.1        0          +5.3 (FF)    0         
 T12        bf1cd55   final        +12.6       0          +13.3 (FF)   0           0          7,946      closure_3.rst
 P11        bf1cd55   final        +5.0        0          +8.1 (FF)    0           0          109,610    closure_3.rst
 P12        98bd73e   final        +5.0        0          +12.6 (FF)   0           0          109,612    closure_3.rst
+T13        ae46e0b   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_4.rst
+P13        ae46e0b   ECO          +16.0       0          -0.5 (FF)    0           0          109,621    closure_4.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -65,3 +67,10 @@ hold figures are sign-off's. T12's stages ran at 846709f and gave T11's
 figures to the digit. P11 is the top of bf1cd55 on T12's views; P12 is P11's
 ECO database taken through the final stage of 98bd73e, which patches hold
 before fill.
+
+T13 and P13 come from two clean clones of ae46e0b at different paths
+(``closure_4.rst``). T13's outputs are the same in both; its figures are
+sign-off's. The two tops parted at the scan stage, and the first was killed
+by the out-of-memory killer in its route; P13 is the second, its figures the
+ECO stage's on the route's extraction with the tiles' views, since its final
+stage had not passed when this record was written.

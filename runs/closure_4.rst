@@ -159,3 +159,28 @@ The setup miss at SS runs from ``tile_vt_time[1]`` into tile 7's
 ``vt_time_q[1]``; the top with the views read +16.0 ps there. The patch of
 round 0 took 12 cells to LVT and put 4 delay cells on ``spine_bus[14]``,
 ``spine_bus[15]``, ``spine_bus[24]`` and ``vt_time[9]``, and rerouted 93 nets.
+
+That patch's route stopped on DRT-1231, pins without an access point, at the
+scan inputs of ``u_feeder0.lane_data[2]`` and ``spine_bus[81]``, 30 um from
+any new cell. A second try in the same session, with those nets taken up,
+kept 65 markers through 24 iterations. 22567d7 reroutes the nets of the cells
+beside every new cell, and 25c4a70 sends the database before the route to a
+fresh session with the named nets taken up, as the stage now does when the
+router stops that way. The final stage of P13 was run again with those
+scripts copied into its clone; its outcome is in the next section.
+
+P13's final stage with 25c4a70
+------------------------------
+
+Not finished when this record was written.
+
+Open
+----
+
+- Release 1.2: two clean builds at the final commit, at two paths, side by
+  side, compared stage by stage, then ``--release`` at both levels, the own
+  checks, the hand-off views, timing reports and manifest, and the README's
+  figures from them.
+- The route, ECO and final stages were not run twice on one input.
+- The top's GDS, sign-off and own checks on P13 were not run.
+- The hand-off targets after ``make signoff`` (finding 5) were not run.

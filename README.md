@@ -165,12 +165,14 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels (the top's with six jobs), the tile's flow through placement with early
 views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
-bad case. It passed in 22 minutes at commit 98bd73e, in a clean clone with an
-empty HOME, beside the third closure run's final stage and the tile's release
-run, and in 26 minutes at 268288f beside the hand-off runs (26 minutes at
-1e9c43a with little else running). The top's placement,
-which had taken 18.5 minutes in CI at 1e9c43a and 20.5 in P10, took 8.9 in
-P11 with the same script; the cause of the slower runs was not found. `make`
+bad case. Its longest step is the top's placement, which waits for the tile's
+placement and the top's synthesis. It passed in 19 minutes (1145 s) in the CI
+run of commit a147374, and in 27.7 minutes (1661 s) at 12d6b59 in a clean clone with
+an empty HOME while a top's final stage ran beside it; there the top's
+placement took 17.5 minutes. The same script took 11.4 and 24.7 minutes in
+the two clean builds at ae46e0b with the same input and the same number of
+placer iterations (1,056 and 1,053), the slower one beside the other build's
+routing, so the spread comes from the machine's load. `make`
 builds the tile, `make gds-top` the top, and every stage is redone when the
 content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
@@ -179,12 +181,13 @@ content of its inputs changes. The build folder
 `signoff run` in full at the tile and then at the top, and the own checks with
 their bad cases. Every step runs even when an earlier one fails, and the target
 fails at the end if any did. After a change that moves the main figures,
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The third
-closure run used `make -j2 signoff SIGNOFF_FLAGS=--record` on an empty build
-folder, restarted once at the top's global route, and then
-`make -j2 signoff-top own-checks -o signoff-tile` for the top's new final
-stage; from the tile's start to the last verdict it took four hours and
-seventeen minutes of wall time (`runs/closure_3.rst`).
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Every
+stage's thread count is fixed in the makefiles, since the router's result
+depends on it, so `make -j2 signoff` needs no variable. The third closure run
+(release 1.1) routed the top at ten threads from the command line
+(`runs/closure_3.rst`); the clean builds T13 and P13 ran `make -j2 signoff`
+as it stands (`runs/closure_4.rst`). `python3 flow/compare_builds.py A B`
+compares two build folders stage by stage.
 
 Hand-off: `make timing-reports` writes the ten worst setup and hold paths, the
 port budgets as timed and the electrical summaries for each level, mode and
@@ -197,7 +200,10 @@ stand; the summary of the 18 sessions is `runs/handoff_timing_3.txt` and the
 views' manifest `runs/handoff_manifest_3.txt` (those of T11 and P10 are the
 files numbered 2, of T9 and P8 those numbered 1). The top's Liberty views are
 not part of `make signoff`; they were built before the manifest with
-`make -o route-top views-top` and the closure run's router setting.
+`make -o route-top views-top` and the closure run's router setting. With the
+thread counts fixed in the makefiles, `make views-tile-handoff
+views-top-handoff timing-reports manifest` after `make signoff` should find
+every flow stage up to date; that has not been run on a clean build yet.
 
 ## RTL freeze
 
@@ -223,3 +229,18 @@ at bf1cd55, whose scripts for those stages are the same as 98bd73e's, and its
 final stage at 98bd73e (`runs/closure_3.rst`). Release 1.0 (commit 97084b7,
 T11 and P10) is recorded in `runs/closure_2.rst`; its flat timing missed hold
 by 5.4 ps.
+
+Release 1.2 is to be the same design rebuilt by one `make -j2 signoff` from a
+clean clone, with a second clean build at another path that agrees with it.
+The commits after 343917c fix what the first such builds found (design review
+C18 to C25, `runs/closure_4.rst`); the two builds at the final commit have not
+been run, so release 1.2 does not exist yet and release 1.1 stands.
+
+Release 1.3 is a functional ECO on release 1.2's routed databases: a survivor
+seeds at or above SEED_THRESHOLD, and the ID reads 0x564A0101. Its patch
+(`eco/seed_and_id.patch`), its make targets (`eco/eco.mk`, `eco/layout.mk`:
+`eco-tree`, `eco-function`, `eco-layout-tile`, `eco-layout-views`,
+`eco-synth`, `eco-layout-top`), its scripts (`eco/`) and its sign-off
+configurations (`signoff/vjet_tile_eco.toml`, `signoff/vjet_top_eco.toml`)
+are in the tree. Its first runs, on T13 in place of release 1.2's tile, are in
+`runs/eco_1.rst`; it is not signed off.
