@@ -391,6 +391,8 @@ unless another run is named.
        beside a new delay cell left without an access point (DRT-1231).
      - medium
      - The nets of the cells beside each new delay cell are routed again too,
-       and a pin that the router names has its net taken up before one more
-       try.
+       and where a pin still stops the router, the database before the route
+       goes to a fresh session with that pin's net taken up (a second try in
+       the same session kept 65 markers). On P13 the fresh session routed
+       clean in six iterations.
      - the top's final stage, run P13

@@ -172,7 +172,14 @@ scripts copied into its clone; its outcome is in the next section.
 P13's final stage with 25c4a70
 ------------------------------
 
-Not finished when this record was written.
+Round 0 gave the same sessions, the same 12 LVT swaps and 4 delay cells, and
+93 nets to route again. The patch's route stopped again on DRT-1231 at the
+same two scan inputs, and the fresh session (``flow/top/hold_reroute.tcl``)
+with their two nets taken up routed clean: markers 370, 67, 65, 2, 2 and 0
+over six iterations, 20.8 minutes at seven threads, 18.8 GB at its peak.
+Round 1 (extraction and the six flat sessions on the patched database) was
+running when this record was written; its figures, the final stage's end,
+and P13's GDS and sign-off are not recorded here.
 
 Open
 ----

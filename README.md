@@ -167,8 +167,9 @@ views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
 bad case. Its longest step is the top's placement, which waits for the tile's
 placement and the top's synthesis. It passed in 19 minutes (1145 s) in the CI
-run of commit a147374, and in 27.7 minutes (1661 s) at 12d6b59 in a clean clone with
-an empty HOME while a top's final stage ran beside it; there the top's
+run of commit a147374, and in a clean clone with an empty HOME in 27.7 minutes
+(1661 s) at 12d6b59 and 27.3 minutes (1640 s) at 25c4a70, each time beside a
+top's final stage; at 12d6b59 the top's
 placement took 17.5 minutes. The same script took 11.4 and 24.7 minutes in
 the two clean builds at ae46e0b with the same input and the same number of
 placer iterations (1,056 and 1,053), the slower one beside the other build's
