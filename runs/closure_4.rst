@@ -190,4 +190,4 @@ Open
   figures from them.
 - The route, ECO and final stages were not run twice on one input.
 - The top's GDS, sign-off and own checks on P13 were not run.
-- The hand-off targets after ``make signoff`` (finding 5) were not run.
+- The hand-off targets after ``make signoff`` (design review C23) were not run.
