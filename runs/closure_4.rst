@@ -177,9 +177,25 @@ Round 0 gave the same sessions, the same 12 LVT swaps and 4 delay cells, and
 same two scan inputs, and the fresh session (``flow/top/hold_reroute.tcl``)
 with their two nets taken up routed clean: markers 370, 67, 65, 2, 2 and 0
 over six iterations, 20.8 minutes at seven threads, 18.8 GB at its peak.
-Round 1 (extraction and the six flat sessions on the patched database) was
-running when this record was written; its figures, the final stage's end,
-and P13's GDS and sign-off are not recorded here.
+Round 1, extraction and the six flat sessions on the patched database, found
+nothing short of either margin, so the closure ended there and handed that
+database on:
+
+======================  ==========  ==========
+session                 setup (ps)  hold (ps)
+======================  ==========  ==========
+func, FF                +299.8      +10.5
+func, TT                +217.0      +21.0
+func, SS                +15.9       +33.0
+shift, FF               +518.3      +11.8
+shift, TT               +358.4      +22.1
+shift, SS               +54.0       +39.3
+======================  ==========  ==========
+
+The hold closure took about an hour (two rounds of extraction and sessions,
+the patch, the stopped route and the fresh route). The rest of the final stage
+(fill and extraction), P13's GDS, its sign-off and the own checks were still
+to run when this record was written, and are not recorded here.
 
 Open
 ----
