@@ -36,7 +36,10 @@ on the routed database, in place of the early derate of 0.90 on the tiles'
 arcs. Flat timing now takes the port budgets' reference register from the
 top's own registers, as sign-off does. Release 1.2, the clean rebuild at these
 commits with a second build at another path to compare, has not been run yet;
-the clean builds T13 and P13 that found these causes ran at ae46e0b.
+the clean builds T13 and P13 that found these causes ran at ae46e0b. T13 is
+SIGNOFF PASS; P13's new final stage passed all six flat sessions after its
+second round (hold at FF +10.5 ps, setup at SS +15.9 ps), and P13 was not
+taken to sign-off.
 
 ## Targets and results
 
