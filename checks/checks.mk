@@ -31,6 +31,7 @@ SCAN_TOP_ODB ?= $(call latest_odb,$(TOP_BUILD))
 SCAN_TILE_BUILD ?= $(CHECKS_BUILD)/scan_tile
 SCAN_TOP_BUILD ?= $(CHECKS_BUILD)/scan_top
 SCAN_TILE_CHAINS ?= $(TILE_BUILD)/scan_chains.txt
+SCAN_TOP_REPORT ?= $(TOP_BUILD)/reports/4_scan.rpt
 
 $(SCAN_TILE_BUILD)/vjet_tile.v: $(SCAN_TILE_ODB) checks/scan_shift/write_netlist.tcl
 	mkdir -p $(@D)
@@ -49,7 +50,7 @@ check-scan-tile: $(SCAN_TILE_BUILD)/vjet_tile.v $(CHECK_MODELS)
 check-scan-top: $(SCAN_TOP_BUILD)/vjet_top.v $(SCAN_TILE_BUILD)/vjet_tile.v $(CHECK_MODELS)
 	python3 checks/scan_shift/scan_shift.py --level top --netlist $< \
 		--tile-netlist $(SCAN_TILE_BUILD)/vjet_tile.v --tile-chains $(SCAN_TILE_CHAINS) \
-		--top-report $(TOP_BUILD)/reports/4_scan.rpt --timeout 2400 \
+		--top-report $(SCAN_TOP_REPORT) --timeout 2400 \
 		--models $(CHECK_MODELS) tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv --build $(SCAN_TOP_BUILD)
 
 # four-state simulation

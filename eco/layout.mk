@@ -44,3 +44,34 @@ eco-layout-top: final-top eco-layout-views
 			TOP_TILE_LIB_SLOW=$(ECO_TILE)/vjet_tile_slow.lib TOP_TILE_LIB_FAST=$(ECO_TILE)/vjet_tile_fast.lib \
 			$(TOP_ROUTE_OPENROAD) eco/top.tcl
 	$(MAKE) gds-top TOP_BUILD=$(ECO_TOP) TOP_TILE_VIEWS=$(ECO_TILE) -o final-top
+
+# Release 1.3 in full, after make signoff: both levels' ECOs, sign-off of both ECO configurations in the
+# patched copy, and the project's own checks on the ECO databases. The chains and the top's scan report are
+# release 1.2's, since the ECOs touch neither.
+ECO_LAYOUT_STATUS := $(ROOT)/$(ECO_LAYOUT)/status
+ECO_STEPS := vjet_tile_eco vjet_top_eco eco-checks
+ECO_CHECKS := checks check-floorplan-tile check-floorplan-top
+ECO_CHECK_VARS := TILE_BUILD=build/eco/vjet_tile TOP_BUILD=build/eco/vjet_top CHECKS_BUILD=build/eco/checks \
+	SCAN_TILE_CHAINS=build/vjet_tile/scan_chains.txt SCAN_TOP_REPORT=build/vjet_top/reports/4_scan.rpt
+.PHONY: eco eco-signoff-tile eco-signoff-top eco-checks
+
+eco: eco-signoff-tile eco-signoff-top eco-checks
+	@failed=0; for step in $(ECO_STEPS); do \
+		status=$$(cat $(ECO_LAYOUT_STATUS)/$$step 2>/dev/null || echo missing); \
+		echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; \
+	done; [ $$failed = 0 ]
+
+eco-signoff-tile: eco-synth
+	@mkdir -p $(ECO_LAYOUT_STATUS)
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/vjet_tile_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_OUT)/vjet_tile_eco; \
+		echo $$? > $(ECO_LAYOUT_STATUS)/vjet_tile_eco
+
+eco-signoff-top: eco-signoff-tile eco-layout-top
+	cd $(ECO_TREE) && $(SIGNOFF) signoff/vjet_top_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_OUT)/vjet_top_eco; \
+		echo $$? > $(ECO_LAYOUT_STATUS)/vjet_top_eco
+
+eco-checks: eco-layout-top
+	@mkdir -p $(ECO_LAYOUT_STATUS)
+	failed=0; for step in $(ECO_CHECKS); do \
+		$(MAKE) -C $(ECO_TREE) -k $$step $(ECO_CHECK_VARS) || failed=1; \
+	done; echo $$failed > $(ECO_LAYOUT_STATUS)/eco-checks
