@@ -10,7 +10,7 @@ ECO_JOBS ?= 3
 ECO_HASH := $(shell cat $(ECO_PATCH) 2>/dev/null | sha256sum | cut -c1-16)-$(shell git rev-parse --short=12 HEAD 2>/dev/null)
 ECO_STAMP := $(ECO_BUILD)/tree.$(ECO_HASH).stamp
 
-.PHONY: eco-tree eco-function
+.PHONY: eco-tree eco-function eco-sources eco-limits
 eco-tree: $(ECO_STAMP)
 
 $(ECO_STAMP): $(ECO_PATCH)
@@ -34,3 +34,24 @@ eco-function: eco-tree
 		status=$$(cat $(ECO_STATUS)/$$step 2>/dev/null || echo missing); \
 		echo "$$step: $$status"; [ "$$status" = 0 ] || failed=1; \
 	done; [ $$failed = 0 ]
+
+# The ECO configurations' checks that read only the sources, as CI runs them. Every other check of theirs
+# needs the ECO's netlists and layouts, which come from release 1.2's databases.
+eco-sources: eco-limits
+	@failed=0; for config in vjet_tile_eco vjet_top_eco; do \
+		(cd $(ECO_TREE) && $(SIGNOFF) signoff/$$config.toml --only lock,design,bench -j $(ECO_JOBS) \
+			--out $(ECO_OUT)/$$config.sources) || failed=1; \
+	done; [ $$failed = 0 ]
+
+# Sign-off finds no locked limits beside the copy, so the copy's lock check is not applicable. The copy's
+# limits must equal the checkout's, which the checkout's own lock check compares, and each ECO
+# configuration must include its level's.
+eco-limits: eco-tree
+	@for file in signoff/*.limits.toml; do \
+		cmp $$file $(ECO_TREE)/$$file || { echo "eco-limits: $$file differs in the patched copy"; exit 1; }; \
+	done
+	@for level in vjet_tile vjet_top; do \
+		grep -q '^include = .*"signoff/'$$level'.limits.toml"' $(ECO_TREE)/signoff/$${level}_eco.toml || \
+			{ echo "eco-limits: signoff/$${level}_eco.toml does not include its limits"; exit 1; }; \
+	done
+	@echo "eco-limits: the patched copy's limits equal the checkout's"

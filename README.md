@@ -165,7 +165,9 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels (the top's with six jobs), the tile's flow through placement with early
+levels (the top's with six jobs), the release 1.3 ECO's configurations with
+`--only lock,design,bench` in the patched copy of the tree
+(`make eco-sources`, three jobs), the tile's flow through placement with early
 views of the placed tile, the top's synthesis and placement on those views,
 `signoff run --early` at both levels, and the floorplan and scan check with its
 bad case. Its longest step is the top's placement, which waits for the tile's
@@ -176,9 +178,10 @@ top's final stage; at 12d6b59 the top's
 placement took 17.5 minutes. The same script took 11.4 and 24.7 minutes in
 the two clean builds at ae46e0b with the same input and the same number of
 placer iterations (1,056 and 1,053), the slower one beside the other build's
-routing, so the spread comes from the machine's load. `make`
-builds the tile, `make gds-top` the top, and every stage is redone when the
-content of its inputs changes. The build folder
+routing, so the spread comes from the machine's load. The ECO step took 85 s
+alone in a clean clone with an empty HOME; the whole script has not run with
+it yet. `make` builds the tile, `make gds-top` the top, and every stage is
+redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
@@ -243,8 +246,11 @@ been run, so release 1.2 does not exist yet and release 1.1 stands.
 Release 1.3 is a functional ECO on release 1.2's routed databases: a survivor
 seeds at or above SEED_THRESHOLD, and the ID reads 0x564A0101. Its patch
 (`eco/seed_and_id.patch`), its make targets (`eco/eco.mk`, `eco/layout.mk`:
-`eco-tree`, `eco-function`, `eco-layout-tile`, `eco-layout-views`,
-`eco-synth`, `eco-layout-top`), its scripts (`eco/`) and its sign-off
+`eco-tree`, `eco-function`, `eco-sources`, `eco-layout-tile`,
+`eco-layout-views`, `eco-synth`, `eco-layout-top`), its scripts (`eco/`) and its sign-off
 configurations (`signoff/vjet_tile_eco.toml`, `signoff/vjet_top_eco.toml`)
 are in the tree. Its first runs, on T13 in place of release 1.2's tile, are in
-`runs/eco_1.rst`; it is not signed off.
+`runs/eco_1.rst`; it is not signed off. The patch keeps release 1.2's twelve
+bench runs, and the threshold cases are part of the `sector_edges` case and
+run; its function runs on the patched and on release 1.2's RTL are in
+`runs/eco_2.rst`.
