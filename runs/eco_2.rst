@@ -102,12 +102,12 @@ configuration included another file.
 ================================================  ========================================  ======
 run, clean clone with an empty HOME               result                                    time
 ================================================  ========================================  ======
-CI's step alone, before ``eco-limits``         passed                                    85 s
+CI's step alone, before ``eco-limits``            passed                                    85 s
 the same, patch without the seed tree's change    FAILED: bench, tile 6 of 15, top 7 of 16  95 s
 ================================================  ========================================  ======
 
-With ``eco-limits``, ``make eco-sources ECO_JOBS=3`` in the project's checkout, beside the two clean builds' tile
-routes, took 133 s: lock not applicable, design 14 of 14 and bench 15 of 15
+With ``eco-limits``, ``make eco-sources ECO_JOBS=3`` in the project's
+checkout, beside the two clean builds' tile routes, took 133 s: lock not applicable, design 14 of 14 and bench 15 of 15
 at the tile, design 14 of 14 and bench 16 of 16 at the top.
 
 The whole CI script was not run with the new step, since two layout builds
