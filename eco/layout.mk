@@ -29,6 +29,9 @@ eco-layout-views: eco-layout-tile
 
 # the patched RTL synthesized for the ECO's equivalence check, with the tile's flow and the ECO tile's views
 ECO_SYNTH := $(ECO_LAYOUT)/synth
+# the top's makefile exports the tile's view files, so a sub-make is given each of them
+ECO_TILE_VIEW_VARS = TOP_TILE_VIEWS=$(1)$(ECO_TILE) TOP_TILE_LEF=$(1)$(ECO_TILE)/vjet_tile.lef \
+	$(foreach corner,slow typical fast,TOP_TILE_LIB_$(shell echo $(corner) | tr a-z A-Z)=$(1)$(ECO_TILE)/vjet_tile_$(corner).lib)
 .PHONY: eco-synth eco-layout-top eco-signoff
 eco-synth: eco-tree eco-layout-views
 	ln -sfn ../.. $(ECO_TREE)/build
@@ -43,7 +46,7 @@ eco-layout-top: final-top eco-layout-views
 		env ECO_START=$(TOP_BUILD)/final.odb ECO_BUILD=$(ECO_TOP) TOP_TILE_LEF=$(ECO_TILE)/vjet_tile.lef \
 			TOP_TILE_LIB_SLOW=$(ECO_TILE)/vjet_tile_slow.lib TOP_TILE_LIB_FAST=$(ECO_TILE)/vjet_tile_fast.lib \
 			$(TOP_ROUTE_OPENROAD) eco/top.tcl
-	$(MAKE) gds-top TOP_BUILD=$(ECO_TOP) TOP_TILE_VIEWS=$(ECO_TILE) -o final-top
+	$(MAKE) gds-top TOP_BUILD=$(ECO_TOP) $(ECO_TILE_VIEW_VARS) -o final-top
 
 # Release 1.3 in full, after make signoff: both levels' ECOs, sign-off of both ECO configurations in the
 # patched copy, and the project's own checks on the ECO databases. The chains and the top's scan report are
@@ -75,3 +78,19 @@ eco-checks: eco-layout-top
 	failed=0; for step in $(ECO_CHECKS); do \
 		$(MAKE) -C $(ECO_TREE) -k $$step $(ECO_CHECK_VARS) || failed=1; \
 	done; echo $$failed > $(ECO_LAYOUT_STATUS)/eco-checks
+
+# Release 1.3's hand-off: the release's targets in the patched copy, on the ECO databases. The flat logs are
+# those of eco-checks.
+ECO_HANDOFF_VARS = TILE_BUILD=build/eco/vjet_tile TOP_BUILD=build/eco/vjet_top $(call ECO_TILE_VIEW_VARS) \
+	HANDOFF=build/eco/handoff CHECKS_BUILD=build/eco/checks HANDOFF_NO_FLOW=1
+.PHONY: eco-views-handoff eco-timing-reports eco-manifest
+
+eco-views-handoff: eco-layout-top
+	$(MAKE) -C $(ECO_TREE) views-top $(ECO_HANDOFF_VARS) -o final-top
+	$(MAKE) -C $(ECO_TREE) views-tile-handoff views-top-handoff $(ECO_HANDOFF_VARS)
+
+eco-timing-reports: eco-layout-top
+	$(MAKE) -C $(ECO_TREE) timing-reports $(ECO_HANDOFF_VARS)
+
+eco-manifest:
+	$(MAKE) -C $(ECO_TREE) manifest $(ECO_HANDOFF_VARS)
