@@ -187,3 +187,8 @@ check-cases: $(SCAN_TILE_ODB) $(VT_TILE_ODB)
 	@$(call CASE_EXPECT_FAIL,check-xprop XPROP_CASE=tests/cases/xprop_unknown XPROP_BUILD=$(CASES_BUILD)/xprop_unknown,xprop_unknown)
 	@$(call CASE_EXPECT_FAIL,check-flat-timing-estimate FLAT_ESTIMATE_BUILD=$(CASES_BUILD)/flat_tight \
 		FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_DIR=tests/cases/flat_tight,flat_tight)
+
+# the tile's views against its netlist, by port group and corner
+.PHONY: view-margin
+view-margin:
+	python3 checks/view_margin/view_margin.py --tile-build $(TILE_BUILD) --out $(CHECKS_BUILD)/view_margin

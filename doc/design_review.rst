@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
-those of runs P8 to P10, C17 in those of runs P11 and P12, and C18 to C25 in
+those of runs P8 to P10, C17 in those of runs P11 and P12, and C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
@@ -396,3 +396,23 @@ unless another run is named.
        the same session kept 65 markers). On P13 the fresh session routed
        clean in six iterations.
      - the top's final stage, run P13
+   * - C26
+     - The tile's views read its inputs better than its netlist does. Each
+       input's setup and hold value is one number, taken at 0 ps of input and
+       clock transition and without the derates, which the timing-model
+       command leaves out and the top's derates do not reach. On T13 at SS
+       the views read input setup and hold 22 to 30 ps better at 0 ps and
+       setup up to 63 ps better at 100 ps, and the one clock-to-output arc
+       reads output hold 19 to 23 ps better. C24's gap of 37.9 ps on
+       ``vt_time[1]`` lies between that pin's figures at 20 and 50 ps (29.5
+       and 40.9 ps).
+     - medium
+     - None in the flow yet. The integration notes (section Timing by the
+       tile's views) give the margins by port group and corner. Views written
+       again with a maximum input transition of 100 ps still read input setup
+       better by the derates' share at 100 ps (14 ps at FF to 28 ps at SS) and
+       hold as before, and a maximum transition at ``clk`` in the view makes
+       output hold 11 ps worse at SS, so transitions alone do not make the
+       views bound the netlist.
+     - ``checks/view_margin/view_margin.py`` on T13 at the three corners, and
+       views written again from T13 with those transitions

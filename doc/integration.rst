@@ -490,21 +490,138 @@ the flat check's figures for the same mode and corner. ``make manifest`` lists
 every hand-off file with its size in bytes and its SHA-256, relative to
 ``build/handoff``, and fails if a file is missing.
 
+Timing by the tile's views
+--------------------------
+
+Each input of the tile's Liberty view has one setup and one hold value against
+``clk``, with no table over the input's transition, and each output has one
+clock-to-output arc over its load, taken from the latest path. The values are
+those of the tile's netlist with its parasitics at 0 ps of transition on the
+inputs and on ``clk``, because the views are written without a driver, and
+they carry no derates. The timing-model command leaves ``set_timing_derate``
+out (a view written without the derate lines is the same file), and at the top
+the sign-off derates reach the views' clock-to-output arcs but not their setup
+and hold values. Flat timing of the whole chip derates the tile's own clock
+tree and data paths by 5% and sees the transitions that the top delivers. The
+table gives the worst difference in each port group on run T13, as
+``make view-margin`` measures it, the tile's
+netlist slack less its view's, so that a negative figure is what the view reads
+too well. Setup at the inputs is given at input transitions of 0, 20, 50 and
+100 ps, and hold at 0 ps, where it is worst. At 0 ps the whole input figure
+comes from the derates, about 5% of the tile's clock latency (13 to 15 ps at
+SS) and of the port's path inside the tile (8 to 15 ps at SS). At the outputs
+the top's derates on the arcs make up for the tile's, and hold keeps the
+difference between the arc and the earliest path. A chip that times the block
+with the tiles' views alone must keep these figures as extra margin, at the
+transition that it delivers at each pin. A transition at a tile's ``clk`` pin
+moves them further: at 60 ps, hold at the inputs and setup at the outputs lose
+up to 12.0 ps at SS, 8.6 ps at TT and 6.2 ps at FF, and the other check gains
+about as much. The input margins can be set as clock uncertainty on each
+tile's ``clk`` pin, which in the timer takes the place of the clock's own
+uncertainty at that pin, so its value is the clock's uncertainty plus the
+margin. The macro's own views are written by the same command without a
+driver, and they have not been measured this way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 18 18
+
+   * - ports
+     - check
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``cbus_*``
+     - setup at 0, 20, 50, 100 ps
+     - -26.6, -32.0, -42.9, -63.1
+     - -18.8, -24.6, -35.6, -54.9
+     - -14.5, -20.0, -30.8, -47.7
+   * - ``cbus_*``
+     - hold
+     - -26.9
+     - -19.1
+     - -14.7
+   * - ``vt_*``
+     - setup at 0, 20, 50, 100 ps
+     - -23.2, -29.9, -41.3, -61.4
+     - -16.7, -23.1, -34.4, -52.8
+     - -13.1, -18.9, -29.4, -46.2
+   * - ``vt_*``
+     - hold
+     - -23.7
+     - -17.1
+     - -13.4
+   * - ``cfg_*``
+     - setup at 0, 20, 50, 100 ps
+     - -23.4, -30.3, -41.7, -61.8
+     - -16.8, -23.3, -34.6, -52.9
+     - -13.2, -19.0, -29.5, -46.3
+   * - ``cfg_*``
+     - hold
+     - -23.9
+     - -17.2
+     - -13.5
+   * - ``tjet_pop``
+     - setup at 0, 20, 50, 100 ps
+     - -22.2, -28.0, -39.5, -59.6
+     - -15.8, -22.0, -33.2, -51.8
+     - -12.3, -18.0, -28.6, -45.4
+   * - ``tjet_pop``
+     - hold
+     - -22.6
+     - -16.1
+     - -12.5
+   * - ``rst_n``, ``tile_id``
+     - setup at 0, 20, 50, 100 ps
+     - -22.5, -29.1, -40.5, -60.6
+     - -16.2, -22.6, -33.9, -52.1
+     - -12.7, -18.5, -29.0, -45.7
+   * - ``rst_n``, ``tile_id``
+     - hold
+     - -22.9
+     - -16.5
+     - -12.9
+   * - ``scan_in``
+     - hold
+     - -30.3
+     - -21.3
+     - -16.5
+   * - ``tjet_valid``, ``tjet_end``, ``tjet_data``
+     - setup
+     - -1.0
+     - -1.0
+     - -1.0
+   * - ``tjet_valid``, ``tjet_end``, ``tjet_data``
+     - hold
+     - -22.6
+     - -15.2
+     - -10.8
+   * - ``stat_*``
+     - setup
+     - -0.7
+     - -0.6
+     - -0.7
+   * - ``stat_*``
+     - hold
+     - -18.7
+     - -12.5
+     - -9.0
+   * - ``scan_out``
+     - hold
+     - -23.2
+     - -15.7
+     - -11.1
+
 Known limits and open items
 ---------------------------
 
 Both levels are signed off (runs T12 and P12), and flat timing of the whole
 chip passes in all six mode and corner sessions; the README's results table
-gives every final figure with the run and commit that made it. One property
-of the tile's timing views matters to a chip that times the block by them
-alone: each clock-to-output arc is the tile's latest arrival at the pin,
-while the earliest path can be about 5% sooner (T12's ``tjet_data[40]`` at
-FF: 278.4 ps on its latest path, 265.7 ps on its earliest, without derates).
-The top's final stage therefore closes hold on the routed database against
-flat timing of the whole chip, with the tiles' netlists and parasitics, as well
-as against sign-off's timing with the views. An integrator who times the tile
-by its view alone should keep about 5% of those arcs as extra hold margin.
-The following limits stand apart from that property.
+gives every final figure with the run and commit that made it. The tile's timing views read the tile better than its netlist does, by
+the margins of section Timing by the tile's views. The top's final stage
+therefore closes hold and setup on the routed database against flat timing
+of the whole chip, with the tiles' netlists and parasitics, as well as against
+sign-off's timing with the views. The following limits stand apart from those margins.
 
 * The kit's SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x64``, are
   estimates with a typical timing view only, which stands in for every corner
