@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
-those of runs P8 to P10, C17 in those of runs P11 and P12, and C18 to C26 in
-a clean rebuild of the release and the clean builds T13 and P13. Each row gives
+those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
+a clean rebuild of the release and the clean builds T13 and P13, and C27 to
+C30 in the release 1.3 ECO's runs. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -416,3 +417,42 @@ unless another run is named.
        views bound the netlist.
      - ``checks/view_margin/view_margin.py`` on T13 at the three corners, and
        views written again from T13 with those transitions
+   * - C27
+     - The release 1.3 patch left ``+test=burst`` out of the sign-off bench to
+       make room for a new run with the threshold cases, since sign-off takes
+       twelve runs at most, so the ECO's bench no longer played a run of the
+       released one.
+     - medium
+     - The patch keeps release 1.2's twelve runs. The threshold cases (a seed
+       at exactly SEED_THRESHOLD in every tile, ties within and across the
+       seed tree's groups, a halo survivor at the threshold, a seed held off
+       by the six-jet limit) end the ``sector_edges`` case, and every run reads
+       the new ID after its first reset.
+     - the patched bench on the patched RTL, and on release 1.2's RTL, where
+       ``sector_edges`` fails (``runs/eco_2.rst``)
+   * - C28
+     - The tile's ECO rerouted 60 nets beyond the 198 that the change
+       connects, 12 of them clock-tree nets, on T13.
+     - low
+     - None in the flow. The router's first pass lays the new nets along their
+       guides and leaves about 800 markers where they meet existing wires,
+       and its repair passes take up every net of a marker. Every one of the
+       60 nets has a wire within 0.072 um of a new one. Fixed wires and
+       ``dont_touch`` do not hold a net against the router, so the ECO's goal
+       counts the 198 nets and those that the record shows the router took.
+     - ``eco/rerouted_nets.py`` on T13's tile ECO (``runs/eco_2.rst``)
+   * - C29
+     - The ECO's function checks ran only by hand, not in CI.
+     - medium
+     - CI makes the patched copy and runs both ECO configurations' lock,
+       design and bench beside the frozen design's (``make eco-sources``).
+     - CI
+   * - C30
+     - Sign-off's lock check is not applicable in the patched copy, which lies
+       inside the build folder with no locked limits beside it.
+     - low
+     - ``make eco-limits``, which ``eco-sources`` runs first, fails unless the
+       copy's limits files equal the checkout's, which the checkout's own
+       lock check compares, and each ECO configuration includes its level's.
+     - ``make eco-limits`` on a changed limits file and on a changed include
+       (``runs/eco_2.rst``)

@@ -112,3 +112,24 @@ at the tile, design 14 of 14 and bench 16 of 16 at the top.
 
 The whole CI script was not run with the new step, since two layout builds
 were running on the machine.
+
+Nets rerouted by the tile's ECO
+-------------------------------
+
+Sign-off's frozen check counted 258 rerouted nets on T13's tile ECO
+(``runs/eco_1.rst``), against 198 that the change connects: the 112 new nets
+and 86 existing nets on a new cell's pin. ``eco/rerouted_nets.py``
+compares the start and ECO DEFs net by net, as sets of wire segments, and
+gives the same split: 198 nets of the change, 60 beyond it, none removed.
+The 60 are 48 signal nets and 12 clock-tree nets (leaf nets of ``clk_regs``
+and of the store's gated clocks). Every one of them has a wire within
+0.072 um of a wire of the change, 56 of them at a point of one.
+
+The ECO's detailed route shows why. Its first pass routes the 198 nets along
+their global-route guides through tracks that other nets hold, and ends with
+800 markers, mostly shorts and end-of-line spacing on M2 to M4. The repair
+passes then take up every net of a marker, new or old, and route them again
+(74 markers after the second pass). Fixed wires and ``dont_touch`` do not hold
+a net against this router, so the bound is the change's 198 nets and the
+neighbours that the router took: 258 on T13, whose layout the release's tile
+is built to repeat. The figure on release 1.2's tile is in the ECO's record.
