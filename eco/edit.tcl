@@ -89,21 +89,90 @@ proc eco_legalize {fillers} {
   filler_placement $fillers
 }
 
-# the touched nets' wires taken up and routed again, which fails on any marker
-proc eco_reroute {report} {
-  global eco_touched
+# The ECO's route can stop on a pin that it finds without an access point (DRT-1231), on a net that the
+# change did not touch, and a second try in the same session kept its markers on the top's hold patch. The
+# database before detailed routing is therefore kept, and the route runs again in a fresh session
+# (ECO_RESUME=1) with the nets of the named pins taken up too. eco/run.sh runs the sessions.
+proc eco_resumed {} {
+  return [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+}
+
+proc eco_start_db {start} {
+  if {[eco_resumed]} {
+    return $::env(ECO_BUILD)/eco_preroute.odb
+  }
+  return $start
+}
+
+proc eco_take_up {names} {
   set block [ord::get_db_block]
-  foreach name [lsort -unique $eco_touched] {
+  foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# the touched nets' wires taken up and routed again, which fails on any marker
+proc eco_reroute {report start_cells} {
+  global eco_touched
+  set build $::env(ECO_BUILD)
+  eco_take_up $eco_touched
   global_route -end_incremental
-  detailed_route -output_drc $report -droute_end_iter 24 -verbose 1
+  set count [llength [lsort -unique $eco_touched]]
+  set stream [open $build/eco_preroute.txt w]
+  puts $stream "$start_cells $count"
+  close $stream
+  write_stage $build/eco_preroute.odb
+  eco_detailed_route $report
+  return $count
+}
+
+proc eco_resume {report} {
+  global eco_added start_cells
+  set build $::env(ECO_BUILD)
+  set stream [open $build/eco_preroute.txt]
+  lassign [read $stream] start_cells count
+  close $stream
+  set eco_added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_* [$inst getName]]} { lappend eco_added $inst }
+  }
+  set stream [open $build/no_access.txt]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  eco_take_up $names
+  puts "eco route again: [llength [lsort -unique $names]] nets of pins without access taken up"
+  eco_detailed_route $report
+  return $count
+}
+
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  if {[catch {detailed_route -output_drc $report -droute_end_iter 24 -verbose 1} message]} {
+    set stream [open $::env(ECO_SESSION_LOG)]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set names {}
+    foreach {-> pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+    }
+    if {![llength $names]} {
+      error "the ECO's route stopped: $message"
+    }
+    set stream [open $::env(ECO_BUILD)/no_access.txt a]
+    puts $stream [join [lsort -unique $names] \n]
+    close $stream
+    puts "eco route stopped on [llength [lsort -unique $names]] nets of pins without access"
+    exit 3
+  }
   set markers [drt::detailed_route_num_drvs]
   if {$markers} {
     error "the ECO's route left $markers markers"
   }
-  return [llength [lsort -unique $eco_touched]]
 }

@@ -8,9 +8,9 @@ ECO_TOP := $(ECO_LAYOUT)/vjet_top
 eco-layout-tile: final-tile
 	@$(STAGE) --name eco-layout-tile --stamp $(ECO_TILE)/eco.hash --log $(ECO_TILE)/logs/eco.log \
 		--inputs $(TILE_BUILD)/final.odb $(TILE_BACKEND) flow/common/eco.tcl flow/common/recover.tcl flow/common/apply_swaps.tcl \
-			eco/tile.tcl eco/tile_final.tcl eco/edit.tcl \
+			eco/tile.tcl eco/tile_edit.tcl eco/tile_final.tcl eco/edit.tcl eco/run.sh \
 		--outputs $(foreach file,final.odb final.def final.v final.spef final.gds,$(ECO_TILE)/$(file)) -- \
-		sh -c 'ECO_START=$(TILE_BUILD)/final.odb ECO_BUILD=$(ECO_TILE) $(TILE_ROUTE_OPENROAD) eco/tile.tcl && \
+		sh -c 'ECO_START=$(TILE_BUILD)/final.odb ECO_BUILD=$(ECO_TILE) eco/run.sh $(TILE_ROUTE_OPENROAD) eco/tile.tcl && \
 			SWAP_DB=$(ECO_TILE)/eco_routed.odb SWAP_LIST=$(ECO_TILE)/eco_swaps.txt SWAP_OUT=$(ECO_TILE)/final.odb \
 				$(TILE_OPENROAD) flow/common/apply_swaps.tcl && \
 			ECO_BUILD=$(ECO_TILE) $(TILE_OPENROAD) eco/tile_final.tcl && \
@@ -41,11 +41,11 @@ eco-synth: eco-tree eco-layout-views
 eco-layout-top: final-top eco-layout-views
 	@$(STAGE) --name eco-layout-top --stamp $(ECO_TOP)/eco.hash --log $(ECO_TOP)/logs/eco.log \
 		--inputs $(TOP_BUILD)/final.odb $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast.lib,$(ECO_TILE)/$(file)) \
-			$(TOP_COMMON) flow/common/backend.tcl flow/common/checks.tcl eco/top.tcl eco/edit.tcl \
+			$(TOP_COMMON) flow/common/backend.tcl flow/common/checks.tcl eco/top.tcl eco/top_edit.tcl eco/edit.tcl eco/run.sh \
 		--outputs $(foreach file,final.odb final.def final.v final_slow.spef,$(ECO_TOP)/$(file)) -- \
 		env ECO_START=$(TOP_BUILD)/final.odb ECO_BUILD=$(ECO_TOP) TOP_TILE_LEF=$(ECO_TILE)/vjet_tile.lef \
 			TOP_TILE_LIB_SLOW=$(ECO_TILE)/vjet_tile_slow.lib TOP_TILE_LIB_FAST=$(ECO_TILE)/vjet_tile_fast.lib \
-			$(TOP_ROUTE_OPENROAD) eco/top.tcl
+			eco/run.sh $(TOP_ROUTE_OPENROAD) eco/top.tcl
 	$(MAKE) gds-top TOP_BUILD=$(ECO_TOP) $(ECO_TILE_VIEW_VARS) -o final-top
 
 # Release 1.3 in full, after make signoff: both levels' ECOs, sign-off of both ECO configurations in the
