@@ -6,8 +6,8 @@ requirements and the plan. Findings R1 to R9 come from that review and N1 to N5
 from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
-a clean rebuild of the release and the clean builds T13 and P13, and C27 to
-C30 in the release 1.3 ECO's runs. Each row gives
+a clean rebuild of the release and the clean builds T13 and P13, C27 to
+C30 in the release 1.3 ECO's runs, and C31 in release 1.2's two builds. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -361,7 +361,7 @@ unless another run is named.
        database against both flat timing of the whole chip, in the sessions
        of the own check, and sign-off's timing with the views, and fails if a
        flat session still misses on what it hands on.
-     - the top's final stage, run P13
+     - the top's final stage, runs P13, P14 and P15
    * - C22
      - The top's leakage recovery spent setup down to +5.2 ps at SS for
        0.009 mW of the top's standard-cell leakage against 1.7 mW for the
@@ -377,7 +377,8 @@ unless another run is named.
      - low
      - The thread counts are fixed in the makefiles (C18), so the hand-off
        targets after ``make signoff`` find every stage up to date.
-     - not yet shown on a clean build; listed in the README
+     - the README's hand-off command after ``make signoff`` in release 1.2's
+       build A, which found every stage up to date (``runs/closure_5.rst``)
    * - C24
      - A tile input's setup check in the tile's view read better than the
        tile's netlist: P13 met setup at SS by 16.0 ps with the views and missed
@@ -386,7 +387,7 @@ unless another run is named.
      - The flat sessions list the top's cells on paths short of 5 ps of setup,
        and the final stage gives them their LVT twins ahead of each hold
        patch.
-     - the top's final stage, run P13
+     - the top's final stage, runs P13 and P14 (8 cells on P14)
    * - C25
      - The hold patch's incremental route stopped on P13 with two scan inputs
        beside a new delay cell left without an access point (DRT-1231).
@@ -396,7 +397,8 @@ unless another run is named.
        goes to a fresh session with that pin's net taken up (a second try in
        the same session kept 65 markers). On P13 the fresh session routed
        clean in six iterations.
-     - the top's final stage, run P13
+     - the top's final stage, run P13, and the tile ECO's route on T14
+       (``runs/eco_3.rst``)
    * - C26
      - The tile's views read its inputs better than its netlist does. Each
        input's setup and hold value is one number, taken at 0 ps of input and
@@ -456,3 +458,17 @@ unless another run is named.
        lock check compares, and each ECO configuration includes its level's.
      - ``make eco-limits`` on a changed limits file and on a changed include
        (``runs/eco_2.rst``)
+   * - C31
+     - The tile's placement runs ``optimize_mirroring`` after repair in the
+       same session, as the top's did (C19). The two clean builds of release
+       1.2 placed 2 of the tile's 34,760 cells with other orientations from the
+       same scan database, so their tiles differ from placement on (setup
+       +12.6 and +12.4 ps at SS, hold +13.3 and +13.1 ps at FF, 14.241 and
+       14.253 mW). T11 and T12 gave the first figures and T13 the second.
+     - low
+     - None in release 1.2, whose scripts stay as they are so that
+       ``make signoff`` rebuilds it for the release 1.3 ECO. A later release
+       leaves the command out of the tile's placement, as the top's already
+       does.
+     - ``flow/compare_builds.py`` on release 1.2's two builds
+       (``runs/closure_5.rst``)

@@ -522,6 +522,9 @@ uncertainty at that pin, so its value is the clock's uncertainty plus the
 margin. The macro's own views are written by the same command without a
 driver, and they have not been measured this way.
 
+On release 1.2's tile (run T14) every figure of the table lies within 2.1 ps
+of T13's.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 22 20 18 18
@@ -615,13 +618,14 @@ driver, and they have not been measured this way.
 Known limits and open items
 ---------------------------
 
-Both levels are signed off (runs T12 and P12), and flat timing of the whole
-chip passes in all six mode and corner sessions; the README's results table
-gives every final figure with the run and commit that made it. The tile's timing views read the tile better than its netlist does, by
-the margins of section Timing by the tile's views. The top's final stage
-therefore closes hold and setup on the routed database against flat timing
-of the whole chip, with the tiles' netlists and parasitics, as well as against
-sign-off's timing with the views. The following limits stand apart from those margins.
+Both levels are signed off (runs T14 and P14, release 1.2), and flat timing of
+the whole chip passes in all six mode and corner sessions; the README's
+results table gives every final figure with the run and commit that made it.
+The tile's timing views read the tile better than its netlist does, by the
+margins of section Timing by the tile's views. The top's final stage therefore
+closes hold and setup on the routed database against flat timing of the whole
+chip, with the tiles' netlists and parasitics, as well as against sign-off's
+timing with the views. The following limits stand apart from those margins.
 
 * The kit's SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x64``, are
   estimates with a typical timing view only, which stands in for every corner

@@ -36,6 +36,10 @@ P11        bf1cd55   final        +5.0        0          +8.1 (FF)    0         
 P12        98bd73e   final        +5.0        0          +12.6 (FF)   0           0          109,612    closure_3.rst
 T13        ae46e0b   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_4.rst
 P13        ae46e0b   ECO          +16.0       0          -0.5 (FF)    0           0          109,621    closure_4.rst
+T14        53fef6a   final        +12.6       0          +13.3 (FF)   0           0          7,945      closure_5.rst
+P14        53fef6a   final        +15.2       0          +9.6 (FF)    0           0          109,641    closure_5.rst
+T15        53fef6a   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_5.rst
+P15        53fef6a   final        +15.2 (fl)  0          +12.3 (FF)   0           0          109,616    closure_5.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
