@@ -7,7 +7,7 @@ from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
-C30 in the release 1.3 ECO's runs, and C31 in release 1.2's two builds. Each row gives
+C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, and C32 in a third build of its commit. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -472,3 +472,19 @@ unless another run is named.
        does.
      - ``flow/compare_builds.py`` on release 1.2's two builds
        (``runs/closure_5.rst``)
+   * - C32
+     - A third clean build of 53fef6a, ``make -j2 signoff`` in a fresh clone
+       with an empty build folder, stopped in the tile's synthesis after one
+       minute: the platform's synthesis read an empty memory list
+       (``mem_dump.py``, JSONDecodeError). The tile and top makefiles called
+       the platform's makefile with the goals ``clean_synth synth`` under the
+       outer make's job server, and one of its rules makes the netlist and the
+       SDC together without grouping them, so at two jobs the rule ran twice at
+       once (two synthesis runs interleave in the log) and one read the other's
+       half-written file. Builds A and B of release 1.2 had passed the same
+       stage by chance.
+     - high
+     - The platform's makefile runs at one job (``-j1``) in both levels'
+       synthesis. A build of ``make -j2 synth-tile`` then ran one synthesis.
+       Release 1.2's pair of builds starts again at the fixed commit.
+     - the pair of clean builds at the fixed commit (``runs/closure_6.rst``)

@@ -3,8 +3,11 @@ TILE_RTL ?= $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
 TILE_COMMON := flow/common/stage.py flow/common/setup.tcl flow/tile/settings.tcl constraints/vjet_tile_flow.sdc
 export TILE_BUILD
 
-# the platform sets DONT_USE_CELLS itself, so the addition goes on make's command line
-TILE_SYNTH := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk ROOT=$(ROOT) \
+# the platform sets DONT_USE_CELLS itself, so the addition goes on make's command line. The platform's
+# makefile runs at one job: one of its rules makes the netlist and the SDC together without grouping them,
+# so under make -j it can run that rule twice at once, and one synthesis then reads the other's half-written
+# memory list (mem_dump.py's JSONDecodeError); clean_synth and synth must also run in that order.
+TILE_SYNTH := $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk ROOT=$(ROOT) \
 	WORK_HOME=$(abspath $(TILE_BUILD))/orfs NUM_CORES=4 \
 	VERILOG_FILES="$(abspath $(TILE_RTL))" \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"

@@ -22,8 +22,9 @@ TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 7
 TOP_COMMON := flow/common/stage.py flow/common/setup.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB_FAST TOP_TILE_LIB_TYPICAL
 
-# the platform sets DONT_USE_CELLS itself, so the addition goes on make's command line
-TOP_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk ROOT=$(ROOT) \
+# the platform sets DONT_USE_CELLS itself, so the addition goes on make's command line; the platform's
+# makefile runs at one job, as the tile's does (flow/tile/tile.mk)
+TOP_SYNTH = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk ROOT=$(ROOT) \
 	WORK_HOME=$(abspath $(TOP_BUILD))/orfs NUM_CORES=4 \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
 	TOP_TILE_LEF=$(abspath $(TOP_TILE_EARLY)/vjet_tile.lef) TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_EARLY)/vjet_tile_slow.lib) \
