@@ -37,11 +37,21 @@ eco-function: eco-tree
 
 # The ECO configurations' checks that read only the sources, as CI runs them. Every other check of theirs
 # needs the ECO's netlists and layouts, which come from release 1.2's databases.
-eco-sources: eco-limits
+eco-sources: eco-limits eco-old-netlists-cases
 	@failed=0; for config in vjet_tile_eco vjet_top_eco; do \
 		(cd $(ECO_TREE) && $(SIGNOFF) signoff/$$config.toml --only lock,design,bench -j $(ECO_JOBS) \
 			--out $(ECO_OUT)/$$config.sources) || failed=1; \
 	done; [ $$failed = 0 ]
+
+# The judge of the run on release 1.2's netlists (eco-old-netlists-tile) must fail on its bad inputs: a
+# gate-level check that passed, and a failure outside the threshold run.
+.PHONY: eco-old-netlists-cases
+eco-old-netlists-cases:
+	@for case in old_netlists_pass old_netlists_other; do \
+		if python3 eco/old_netlists.py judge tests/cases/$$case/report.json --expect test=sector_edges; then \
+			echo "case $$case: the judge passed on a bad input"; exit 1; fi; \
+		echo "case $$case: failed as it must"; \
+	done
 
 # Sign-off finds no locked limits beside the copy, so the copy's lock check is not applicable. The copy's
 # limits must equal the checkout's, which the checkout's own lock check compares, and each ECO

@@ -94,3 +94,24 @@ eco-timing-reports: eco-layout-top
 
 eco-manifest:
 	$(MAKE) -C $(ECO_TREE) manifest $(ECO_HANDOFF_VARS)
+
+# Release 1.3's bench on release 1.2's netlists, at gate level: the tile's must fail the threshold run alone,
+# the top's every run (each reads the identifier). The configuration is a generated copy in the patched tree.
+ECO_OLD_JOBS ?= 4
+ECO_OLD_EXPECT_tile := test=sector_edges
+ECO_OLD_EXPECT_top := test=workload test=latency test=misaligned test=burst test=overload test=untimed \
+	test=sector_edges test=config_traffic test=core_reset test=skew_start test=fabric_reset test=ahb_errors
+ECO_OLD_VARS_tile :=
+ECO_OLD_VARS_top := -D tile_views=build/vjet_tile
+define ECO_OLD_RULE
+eco-old-netlists-$(1): eco-tree $(2)
+	ln -sfn ../.. $(ECO_TREE)/build
+	python3 eco/old_netlists.py config $(ECO_TREE)/signoff/vjet_$(1)_eco.toml --level vjet_$(1) \
+		> $(ECO_TREE)/signoff/vjet_$(1)_old.toml
+	-cd $(ECO_TREE) && $(SIGNOFF) signoff/vjet_$(1)_old.toml --only gatesim -j $(ECO_OLD_JOBS) $(ECO_OLD_VARS_$(1)) \
+		--out $(ECO_OUT)/vjet_$(1)_old
+	python3 eco/old_netlists.py judge $(ECO_OUT)/vjet_$(1)_old/report.json --expect $(ECO_OLD_EXPECT_$(1))
+endef
+.PHONY: eco-old-netlists-tile eco-old-netlists-top
+$(eval $(call ECO_OLD_RULE,tile,final-tile))
+$(eval $(call ECO_OLD_RULE,top,final-top views-tile))
