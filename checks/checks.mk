@@ -187,6 +187,28 @@ check-cases: $(SCAN_TILE_ODB) $(VT_TILE_ODB)
 	@$(call CASE_EXPECT_FAIL,check-xprop XPROP_CASE=tests/cases/xprop_unknown XPROP_BUILD=$(CASES_BUILD)/xprop_unknown,xprop_unknown)
 	@$(call CASE_EXPECT_FAIL,check-flat-timing-estimate FLAT_ESTIMATE_BUILD=$(CASES_BUILD)/flat_tight \
 		FLAT_MODES=func FLAT_CORNERS=slow FLAT_SDC_DIR=tests/cases/flat_tight,flat_tight)
+	@if python3 checks/view_margin/chip_margin.py --dir tests/cases/chip_margin_mismatch --corners slow \
+		--out $(CASES_BUILD)/chip_margin_mismatch.tsv > $(CASES_BUILD)/chip_margin_mismatch.log 2>&1; then \
+		echo "case chip_margin_mismatch: the check passed on a bad input"; exit 1; fi; \
+	tail -1 $(CASES_BUILD)/chip_margin_mismatch.log; echo "case chip_margin_mismatch: failed as it must"
+
+# the tiles' views against their netlists on the whole chip, port by port: the top with the views and flat
+# timing in func, one session a corner each
+CHIP_MARGIN_BUILD := $(CHECKS_BUILD)/chip_margin
+.PHONY: chip-view-margin
+chip-view-margin: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
+	@mkdir -p $(CHIP_MARGIN_BUILD)
+	@for corner in $(FLAT_CORNERS); do \
+		MARGIN_MODE=func MARGIN_CORNER=$$corner PORT_SLACK_OUT=$(CHIP_MARGIN_BUILD)/views_$$corner.txt \
+			$(CHECK_OPENROAD) checks/view_margin/chip_views.tcl > $(CHIP_MARGIN_BUILD)/views_$$corner.log 2>&1 || \
+			{ echo "chip margin FAIL: views session $$corner, log $(CHIP_MARGIN_BUILD)/views_$$corner.log"; exit 1; }; \
+		grep -E "^(views|port slack)" $(CHIP_MARGIN_BUILD)/views_$$corner.log; \
+		FLAT_SCRIPT=checks/view_margin/chip_flat.tcl PORT_SLACK_OUT=$(CHIP_MARGIN_BUILD)/flat_$$corner.txt \
+			$(CHECK_MAKE) flat-timing-func-$$corner FLAT_BUILD=$(CHIP_MARGIN_BUILD)/flat || exit 1; \
+		grep -E "^port slack" $(CHIP_MARGIN_BUILD)/flat/func-$$corner.log; \
+	done
+	python3 checks/view_margin/chip_margin.py --dir $(CHIP_MARGIN_BUILD) --corners $(FLAT_CORNERS) \
+		--out $(CHIP_MARGIN_BUILD)/chip_margin.tsv
 
 # the tile's views against its netlist, by port group and corner
 .PHONY: view-margin
