@@ -48,7 +48,7 @@ eco-sources: eco-limits eco-old-netlists-cases
 .PHONY: eco-old-netlists-cases
 eco-old-netlists-cases:
 	@for case in old_netlists_pass old_netlists_other; do \
-		if python3 eco/old_netlists.py judge tests/cases/$$case/report.json --expect test=sector_edges; then \
+		if python3 eco/old_netlists.py judge tests/cases/$$case/report.json --expect $(ECO_OLD_EXPECT_tile); then \
 			echo "case $$case: the judge passed on a bad input"; exit 1; fi; \
 		echo "case $$case: failed as it must"; \
 	done

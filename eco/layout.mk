@@ -95,10 +95,13 @@ eco-timing-reports: eco-layout-top
 eco-manifest:
 	$(MAKE) -C $(ECO_TREE) manifest $(ECO_HANDOFF_VARS)
 
-# Release 1.3's bench on release 1.2's netlists, at gate level: the tile's must fail the threshold run alone,
-# the top's every run (each reads the identifier). The configuration is a generated copy in the patched tree.
+# Release 1.3's bench on release 1.2's netlists, at gate level: the tile's must fail exactly the runs whose
+# expected jets the patch renews (a seed at the threshold: the threshold cases at the end of sector_edges, and
+# survivors of pt 20 in the others; fabric_reset plays burst's traffic), the top's every run (each reads the
+# identifier). The configuration is a generated copy in the patched tree.
 ECO_OLD_JOBS ?= 4
-ECO_OLD_EXPECT_tile := test=sector_edges
+ECO_OLD_EXPECT_tile := test=workload test=misaligned test=burst test=overload test=untimed test=sector_edges \
+	test=core_reset test=skew_start test=fabric_reset
 ECO_OLD_EXPECT_top := test=workload test=latency test=misaligned test=burst test=overload test=untimed \
 	test=sector_edges test=config_traffic test=core_reset test=skew_start test=fabric_reset test=ahb_errors
 ECO_OLD_VARS_tile :=

@@ -55,14 +55,14 @@ tile sign-off               PASS, 29 checks           PASS, 28 checks
 tile setup at SS, ps        +12.6                     +12.4
 tile hold at FF, ps         +13.3                     +13.1
 tile power, mW              14.241                    14.253
-top sign-off                PASS, 31 checks           running
+top sign-off                PASS, 31 checks           no verdict
 top setup at SS, ps         +15.2                     +14.8 (flat)
-top hold at FF, ps          +9.6                      not yet
-top port skew at SS, ps     41.7                      not yet
-top IR drop, VDD / VSS, %   1.30 / 1.24               not yet
-top power, mW               150.95                    not yet
-own checks                  all pass                  running
-``make signoff``            exit 0                    running
+top hold at FF, ps          +9.6                      none
+top port skew at SS, ps     41.7                      none
+top IR drop, VDD / VSS, %   1.30 / 1.24               none
+top power, mW               150.95                    none
+own checks                  all pass                  no verdict
+``make signoff``            exit 0                    no exit
 ==========================  ========================  ========================
 
 Build B's checkout has no locked limits beside it, so its lock check is not
@@ -138,7 +138,6 @@ the four-state simulation (ID 564a0100 read, 3 vertex words, 3 jet frames),
 the Vt mix (tile 10.06% LVT, 0.1477 mW at TT; top 8.35% LVT, 0.5265 mW, 1.7081
 mW with the tiles), the floorplan check at both levels, flat timing in all six
 sessions, and every bad case of ``make check-cases`` failed as it must.
-BUILD_running
 
 Hand-off
 --------
@@ -190,3 +189,16 @@ Open
   worst figures were compared (hold at FF +9.6 ps with the views and +5.4 ps
   flat; setup at SS +15.2 ps in both, after the final stage's closure).
 - Release 1.3: ``eco_3.rst``.
+
+Outcome
+-------
+
+Build B's third ``make signoff`` was stopped with the machine while its top
+sign-off ran, and no verdict was given. The machine was then replaced, and
+the build folders of both builds were lost. A third clean build of 53fef6a
+in a fresh clone stopped in the tile's synthesis after one minute, on a race
+in the platform's makefile under ``make -j2`` that builds A and B had passed
+by chance (design review C32). The fix is commit b804605, and release 1.2's
+pair of builds was started again there (``closure_6.rst``), so this pair at
+53fef6a does not stand as the release: build A's figures above are its
+history.
