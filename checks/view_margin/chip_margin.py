@@ -28,7 +28,7 @@ def read_slack(path):
             if len(fields) != 5:
                 sys.exit(f"chip margin FAIL: {path}:{number}: unparsed line {line.strip()!r}")
             try:
-                values = [float(value) if value != "INF" else math.inf for value in fields[3:]]
+                values = [math.inf if value in ("INF", "NONE") else float(value) for value in fields[3:]]
             except ValueError:
                 sys.exit(f"chip margin FAIL: {path}:{number}: unparsed slack {line.strip()!r}")
             ports[(fields[0], fields[1])] = (fields[2], *values)

@@ -37,6 +37,8 @@ proc port_slack_write {path kind} {
         }
       }
       if {[llength $loads] == 0} {
+        # a port that drives or reaches nothing on this side is listed, so that both sessions name every port
+        puts $stream "$tile_name $port $direction NONE NONE"
         incr unloaded
         continue
       }
@@ -50,7 +52,7 @@ proc port_slack_write {path kind} {
           }
         }
       }
-      puts $stream [list $tile_name $port $direction $setup $hold]
+      puts $stream "$tile_name $port $direction $setup $hold"
       incr written
     }
   }
