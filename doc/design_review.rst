@@ -471,7 +471,8 @@ unless another run is named.
        leaves the command out of the tile's placement, as the top's already
        does.
      - ``flow/compare_builds.py`` on release 1.2's two builds
-       (``runs/closure_5.rst``)
+       (``runs/closure_5.rst``), and again on the pair at b804605, where the
+       same two write-buffer flops differ (``runs/closure_6.rst``)
    * - C32
      - A third clean build of 53fef6a, ``make -j2 signoff`` in a fresh clone
        with an empty build folder, stopped in the tile's synthesis after one

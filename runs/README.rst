@@ -40,6 +40,10 @@ T14        53fef6a   final        +12.6       0          +13.3 (FF)   0         
 P14        53fef6a   final        +15.2       0          +9.6 (FF)    0           0          109,641    closure_5.rst
 T15        53fef6a   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_5.rst
 P15        53fef6a   final        +15.2 (fl)  0          +12.3 (FF)   0           0          109,616    closure_5.rst
+T16        b804605   final        +12.4       0          +13.1 (FF)   0           0          7,945      closure_6.rst
+P16        b804605   final        +15.2       0          +12.5 (FF)   0           0          109,616    closure_6.rst
+T17        b804605   final        +12.6       0          +13.3 (FF)   0           0          7,946      closure_6.rst
+P17        b804605   final        +15.2       0          +9.6 (FF)    0           0          109,641    closure_6.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -78,3 +82,9 @@ sign-off's. The two tops parted at the scan stage, and the first was killed
 by the out-of-memory killer in its route; P13 is the second, its figures the
 ECO stage's on the route's extraction with the tiles' views, since its final
 stage had not passed when this record was written.
+
+T14 to P15 are release 1.2's first pair at 53fef6a (``closure_5.rst``); P15's
+top never reached a sign-off verdict (its setup is the flat check's, its hold
+the flow's), and both builds' folders were lost with their machine. T16 to
+P17 are the pair at b804605 (``closure_6.rst``), figures sign-off's; T16 and
+P16 are the release.

@@ -19,16 +19,16 @@ vjet_top,bench_cycles,5510
 vjet_top,bench_event_interval_cycles,150
 vjet_top,bench_jet_latency_cycles,183
 vjet_top,bench_vtx_latency_cycles,75
-vjet_top,cell_area_um2,4961.17
+vjet_top,cell_area_um2,4964.99
 vjet_top,core_area_um2,182929
 vjet_top,die_area_um2,186647
 vjet_top,excepted_endpoints,1668
 vjet_top,exceptions,18
-vjet_top,hold_slack_ns,0.012574
+vjet_top,hold_slack_ns,0.012455
 vjet_top,max_delays_ns,1
 vjet_top,period_ns,1
-vjet_top,power_mw,150.55
-vjet_top,setup_slack_ns,0.005005
+vjet_top,power_mw,151.006
+vjet_top,setup_slack_ns,0.015189
 vjet_top,synth_cells,29767
 vjet_top,timed_endpoints,21384
-vjet_top,wire_length_um,336658
+vjet_top,wire_length_um,342750

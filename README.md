@@ -9,7 +9,7 @@ sends up to 48 seeded-cone jets beside the vertex time. The top level
 banks, the AHB-Lite slave and the jet merger. The sector tile (`vjet_tile`) is
 hardened once and placed eight times, each copy with its own candidate bank.
 
-![The routed top level, run P14 (release 1.2): eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_route_6.png)
+![The routed top level, run P16 (release 1.2): eight tiles in two columns on the west arm, the hub in the northeast arm, the notch in the southeast](runs/top_route_7.png)
 
 The specification, interface, integration notes and design review are in
 `doc/` (reStructuredText). Runs and their records are in `runs/`.
@@ -17,54 +17,55 @@ The specification, interface, integration notes and design review are in
 ## Status
 
 Release 1.2 is **signed off** at both levels, and every one of the project's
-own checks passes. It is commit 53fef6a, built by the README's
+own checks passes. It is commit b804605, built by the README's
 `make -j2 signoff` in two clean clones at two paths (record
-`runs/closure_5.rst`). Build A, the release (tile T14, top P14), gives SIGNOFF
-PASS at `vjet_tile` (29 checks) and at `vjet_top` (31 checks), and
-`signoff run signoff/NAME.toml --release` gives SIGNOFF PASS at both levels
-(see Release below). Flat timing of the whole chip passes all six mode and
-corner sessions (setup at SS +15.2 ps, hold at FF +5.4 ps in func and
-shift). Build B, a second clean build of the same commit at another path,
-gives the same SIGNOFF PASS at the tile with figures 0.2 ps apart, since the
-tile's placement does not repeat exactly (design review C31); its top's
-sign-off was still running when this was written (`runs/closure_5.rst`).
+`runs/closure_6.rst`). Build A, the release (tile T16, top P16), gives SIGNOFF
+PASS at `vjet_tile` (29 checks) and at `vjet_top` (31 checks), and its
+`make signoff` exited without error. `signoff run signoff/NAME.toml --release` gives SIGNOFF PASS at both levels on its databases (see Release below). Flat timing of the whole
+chip passes all six mode and corner sessions (setup at SS +14.8 ps, hold at
+FF +4.0 ps in func and shift). Build B, a second clean build of the same commit at another path, also gives
+SIGNOFF PASS at both levels (28 and 30 checks, its clone having no locked
+limits beside it) and every own check, and its `make signoff` exited
+without error; its databases differ from build A's from the tile's placement
+on, where 2 of the tile's cells take other orientations (design review C31).
 
 Release 1.3, the functional ECO on release 1.2's databases (seed at or above
-SEED_THRESHOLD, ID 0x564A0101), is not signed off yet: its patch, make targets
-and sign-off configurations are in the tree, and its tile layout is built on
-T14 (Release below).
+SEED_THRESHOLD, ID 0x564A0101), is not signed off yet. Its tile ECO on T16
+passes 28 sign-off checks and fails only `record`, since the ECO
+configuration had no row in `runs/signoff.csv` yet; the top's ECO has not
+been routed (Release below, `runs/eco_4.rst`).
 
 ## Targets and results
 
-Figures are sign-off's from release 1.2's build A (commit 53fef6a, tile T14
-and top P14, `make -j2 signoff`) unless the row says otherwise.
+Figures are sign-off's from release 1.2's build A (commit b804605, tile T16
+and top P16, `make -j2 signoff`) unless the row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup after routing, tile, every mode and corner | 0 ps or more | +12.6 ps at SS (func) | T14, 53fef6a |
-| hold after routing, tile | 0 ps or more | +13.3 ps at FF | T14, 53fef6a |
-| setup and hold after routing, top | 0 ps or more | setup +15.2 ps at SS, hold +9.6 ps at FF | P14, 53fef6a |
-| flat timing of the whole chip (own check) | 0 ps or more in six sessions | setup +15.2 ps at SS; hold +5.4 ps at FF (func and shift) | P14 on T14, 53fef6a |
-| port registers within the window of the mean clock arrival | 50 ps (ASAP7) | tile 13.5 ps in func (39.9 ps in shift, window 500 ps); top 41.7 ps in func and shift | T14, P14 |
-| clock-pin slew at TT | 60 ps | tile 47.2 ps, top 35.6 ps | T14, P14 |
-| clean route | no marker | tile 0 (6 iterations), top 0 (7 iterations, and 4 more for the hold patch) | T14, P14 |
-| DRC deck on the GDS | no marker | none at either level | T14, P14 |
-| LVS (pins traced through the GDS) | no short or open | pass at both levels | T14, P14 |
-| slew, load | Liberty's and the SDC's limits | pass at both levels; worst slew at SS 0.3166 ns (tile) and 0.3187 ns (top) against 0.32 | T14, P14 |
-| static IR drop at the workload's power | tile 1%, top 2% per rail | tile 0.39% on VDD and 0.36% on VSS; top 1.30% on VDD and 1.24% on VSS | T14, P14 |
-| power at the workload | reported | tile 14.24 mW; top 150.95 mW, each tile counted at its own run's figure | T14, P14 |
-| tile outline | 1.5:1 die at 60% utilization; die area at most 12,950 um2 | die 138.94 by 92.61 um (1.500), 12,867 um2; 61.7% at the floorplan (own check), 66.9% final | T14 |
-| top outline | L-shape, notch of a third of the width and half the height | 453.6 by 411.48 um, notch of W/3 by H/2 | P14 |
-| fabric clock | 250 MHz, asynchronous, AHB-Lite only | crossings check passes with seven items | P14 |
-| modes | func, shift at 100 MHz | both modes timed at SS, TT and FF by sign-off at both levels | T14, P14 |
-| scan chains | at most 500 flops, within one partition and one clock | tile 25 chains of 444 to 445 flops; top 210 chains, longest 478; shift simulation passes through every chain at both levels | T14, P14 |
-| input and output delays | 450 ps tracks, 400 ps candidates, 500 ps outputs, 1.8 ns AHB-Lite | in the SDCs, counted from the mean clock arrival | P14 |
-| vertex-time latency | at most 120 cycles after the last track | 75 cycles | sign-off bench, P14 |
-| jet latency | at most 300 cycles after the last candidate | 260 cycles at most (183 in the workload) | sign-off bench, P14 |
-| event interval | 150 cycles | 150 cycles, no loss | sign-off bench, P14 |
-| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | tile 0% SLVT, 89.9% RVT; top 0% SLVT, 91.7% RVT (`make check-vt-tile`, `check-vt-top`) | T14, P14 |
-| TT leakage | reported before and after recovery | see Leakage recovery below | T14, P14 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | tile 99.0% lines, 98.7% branches, 96.7% and 90% of mutants; top 99.8%, 99.7%, 86.7% and 80% | T14, P14 |
+| setup after routing, tile, every mode and corner | 0 ps or more | +12.4 ps at SS (func) | T16, b804605 |
+| hold after routing, tile | 0 ps or more | +13.1 ps at FF | T16, b804605 |
+| setup and hold after routing, top | 0 ps or more | setup +15.2 ps at SS, hold +12.5 ps at FF | P16, b804605 |
+| flat timing of the whole chip (own check) | 0 ps or more in six sessions | setup +14.8 ps at SS; hold +4.0 ps at FF (func and shift) | P16 on T16, b804605 |
+| port registers within the window of the mean clock arrival | 50 ps (ASAP7) | tile 16.0 ps in func at SS (38.9 ps in shift, window 500 ps); top 16.5 ps in func at SS (29.3 ps in shift) | T16, P16 |
+| clock-pin slew at TT | 60 ps | tile 42.9 ps, top 41.3 ps | T16, P16 |
+| clean route | no marker | 0 at both levels, and 0 after the top's hold patch | T16, P16 |
+| DRC deck on the GDS | no marker | none at either level | T16, P16 |
+| LVS (pins traced through the GDS) | no short or open | pass at both levels | T16, P16 |
+| slew, load | Liberty's and the SDC's limits | pass at both levels; worst slew at SS 0.3143 ns (tile) and 0.2953 ns (top) against 0.32 | T16, P16 |
+| static IR drop at the workload's power | tile 1%, top 2% per rail | tile 0.39% on VDD and 0.36% on VSS; top 1.30% on VDD and 1.25% on VSS | T16, P16 |
+| power at the workload | reported | tile 14.25 mW; top 151.01 mW, each tile counted at its own run's figure | T16, P16 |
+| tile outline | 1.5:1 die at 60% utilization; die area at most 12,950 um2 | die 138.94 by 92.61 um (1.500), 12,867 um2; 61.7% at the floorplan (own check), 66.8% final | T16 |
+| top outline | L-shape, notch of a third of the width and half the height | 453.6 by 411.48 um, notch of W/3 by H/2 | P16 |
+| fabric clock | 250 MHz, asynchronous, AHB-Lite only | crossings check passes with seven items | P16 |
+| modes | func, shift at 100 MHz | both modes timed at SS, TT and FF by sign-off at both levels | T16, P16 |
+| scan chains | at most 500 flops, within one partition and one clock | tile 25 chains of 444 to 445 flops; top 210 chains, longest 478; shift simulation passes through every chain at both levels | T16, P16 |
+| input and output delays | 450 ps tracks, 400 ps candidates, 500 ps outputs, 1.8 ns AHB-Lite | in the SDCs, counted from the mean clock arrival | P16 |
+| vertex-time latency | at most 120 cycles after the last track | 75 cycles | sign-off bench, P16 |
+| jet latency | at most 300 cycles after the last candidate | 260 cycles at most (183 in the workload) | sign-off bench, P16 |
+| event interval | 150 cycles | 150 cycles, no loss | sign-off bench, P16 |
+| Vt mix after recovery | SLVT at most 35%, RVT at least 30% | tile 0% SLVT, 89.8% RVT; top 0% SLVT, 91.7% RVT (`make check-vt-tile`, `check-vt-top`) | T16, P16 |
+| TT leakage | reported before and after recovery | see Leakage recovery below | T16, P16 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | tile 99.0% lines, 98.7% branches, 96.7% and 90% of mutants; top 99.8%, 99.7%, 86.7% and 80% | T16, P16 |
 
 ## Size
 
@@ -75,17 +76,17 @@ counts are higher:
 
 | level | first estimate | synthesized | placed | run |
 |---|---|---|---|---|
-| tile | 24,000 | 34,645 | 38,578 | T14 |
-| top, own cells | 18,000 | 29,767 | 34,307 | P14 |
-| all levels | 210,000 | | 342,931 (8 x 38,578 + 34,307) | T14, P14 |
+| tile | 24,000 | 34,645 | 38,565 | T16 |
+| top, own cells | 18,000 | 29,767 | 34,093 | P16 |
+| all levels | 210,000 | | 342,613 (8 x 38,565 + 34,093) | T16, P16 |
 
 The corrected plan is a tile of about 36,000 cells and a top of about 32,000
 of its own. The tile holds the 82-entry write buffer and the per-slot
 configuration snapshots, which the plan added after the first estimate
 (design review, R1 to R3, and the specification's write-buffer section), and
-the back end adds 3,933 cells to it from synthesis to its final database (scan
+the back end adds 3,920 cells to it from synthesis to its final database (scan
 twins replace flops one for one, so these are tree, hold and repair buffers).
-The top's back end adds 4,540 cells (P14). The top's synthesized count has not been
+The top's back end adds 4,326 cells (P16). The top's synthesized count has not been
 broken down by unit against the estimate.
 
 ## Leakage recovery
@@ -98,46 +99,46 @@ its own; the top's standard cells exclude the tiles.
 
 | figure | tile before | tile after | top before | top after |
 |---|---|---|---|---|
-| LVT cells | 15,837 (41.1%) | 3,881 (10.1%) | 7,443 (21.7%) | 2,857 (8.3%) |
-| RVT cells | 22,741 (58.9%) | 34,697 (89.9%) | 26,860 (78.3%) | 31,446 (91.7%) |
+| LVT cells | 15,852 (41.1%) | 3,924 (10.2%) | 7,478 (21.9%) | 2,842 (8.3%) |
+| RVT cells | 22,713 (58.9%) | 34,641 (89.8%) | 26,612 (78.1%) | 31,248 (91.7%) |
 | SLVT cells | 0 | 0 | 0 | 0 |
-| TT leakage, standard cells, mW | 0.0470 | 0.0188 | 0.0198 | 0.0109 |
-| TT leakage with macros, mW | 0.1759 | 0.1477 | 0.5354 | 0.5265 |
-| worst setup at SS, flow's extraction, ps | +15.5 | +15.3 | +15.1 | +15.2 |
-| worst hold at FF, flow's extraction, ps | +7.0 | +11.5 | +1.5 | +1.6 |
+| TT leakage, standard cells, mW | 0.0470 | 0.0188 | 0.0198 | 0.0108 |
+| TT leakage with macros, mW | 0.1759 | 0.1477 | 0.5354 | 0.5264 |
+| worst setup at SS, flow's extraction, ps | +16.7 | +15.6 | +15.9 | +15.2 |
+| worst hold at FF, flow's extraction, ps | +11.8 | +13.1 | +10.5 | +11.4 |
 
 "Before" is the routed database after the ECO stage's LVT swaps on late paths
-(tile 67 cells, top 49), "after" the recovered one; runs T14 and P14 (the
-tile's figures are T12's). The top's hold is then closed by its final stage
-against flat timing of the whole chip (`runs/closure_5.rst`): P14's patch put
-4 delay cells on the pins short of its margin and took 8 cells back to LVT.
+(tile 82 cells, top 107), "after" the recovered one; runs T16 and P16, from
+each ECO stage's recovery report. The top's hold is then closed by its final
+stage against flat timing of the whole chip (`runs/closure_6.rst`): P16's
+patch put 3 delay cells on the pins short of its margin.
 
 With each of the eight tiles counted at its own recovered figure (0.1477 mW),
-the top's TT leakage is 1.7081 mW (`make check-vt-top`, P14: 34,307 cells,
-8.35% LVT, 91.65% RVT, 0.5265 mW with its banks). Worst setup and
+the top's TT leakage is 1.7080 mW (`make check-vt-top`, P16: 34,093 cells,
+8.34% LVT, 91.66% RVT, 0.5264 mW with its banks). Worst setup and
 hold after recovery, each level alone with its sign-off SDC and extracted
 parasitics, one corner a session (`make timing-reports`, summary in
-`runs/handoff_timing_4.txt`), in ps:
+`runs/handoff_timing_5.txt`), in ps:
 
 | level, mode | SS setup / hold | TT setup / hold | FF setup / hold |
 |---|---|---|---|
-| tile T14, func | 12.6 / 34.2 | 235.9 / 22.1 | 301.1 / 13.3 |
-| tile T14, shift | 6575.5 / 40.0 | 6704.9 / 23.5 | 6777.9 / 14.5 |
-| top P14, func | 15.2 / 35.8 | 214.7 / 22.7 | 298.6 / 9.6 |
-| top P14, shift | 127.8 / 35.8 | 425.7 / 22.7 | 569.6 / 11.7 |
-| flat, func | 15.2 / 34.2 | 215.3 / 22.1 | 298.6 / 5.4 |
-| flat, shift | 127.8 / 35.8 | 425.7 / 22.7 | 569.6 / 5.4 |
+| tile T16, func | 12.4 / 33.0 | 231.5 / 21.0 | 297.3 / 13.1 |
+| tile T16, shift | 6584.9 / 40.2 | 6710.4 / 23.4 | 6780.8 / 12.1 |
+| top P16, func | 15.2 / 38.5 | 207.0 / 23.0 | 296.3 / 12.5 |
+| top P16, shift | 99.5 / 38.5 | 382.4 / 23.0 | 536.3 / 13.3 |
+| flat, func | 14.8 / 33.0 | 208.6 / 21.0 | 295.0 / 4.0 |
+| flat, shift | 99.5 / 38.5 | 382.4 / 23.0 | 536.3 / 4.0 |
 
 The flat rows are the whole chip's own check, beside each level's own.
 
 ## Own checks
 
 The project's own checks (`make checks`, `make check-cases`,
-`flow/check_floorplan.py`) ran in `make signoff` on T14 and P14 and all pass:
+`flow/check_floorplan.py`) ran in `make signoff` on T16 and P16 and all pass:
 the scan shift simulation passes through all 25 tile chains and all 210 top
 chains, the four-state simulation passes, the Vt mix passes at both levels,
 the floorplan check passes at both levels, and flat timing of the whole chip
-passes all six sessions (setup at SS +15.2 ps in func; hold at FF +5.4 ps in
+passes all six sessions (setup at SS +14.8 ps in func; hold at FF +4.0 ps in
 func and shift). Every bad-input case of `make check-cases` makes its check
 fail, as it must. `make view-margin` measures how much better the tile's
 timing views read than its netlist, by port group and corner (integration
@@ -198,9 +199,10 @@ with sizes and SHA-256. After `make signoff` in release 1.2's build A,
 `make views-tile-handoff views-top-handoff timing-reports manifest` found
 every flow stage up to date, ran only the top's three view stages, which
 `make signoff` does not build, and the twelve level sessions, and took the flat
-logs of the own checks as they stood (`runs/closure_5.rst`). The summary is
-`runs/handoff_timing_4.txt` and the views' manifest
-`runs/handoff_manifest_4.txt` (those of earlier runs carry lower numbers).
+logs of the own checks as they stood, in 22 minutes (`runs/closure_6.rst`,
+commit b804605). The summary is `runs/handoff_timing_5.txt` and the views'
+manifest `runs/handoff_manifest_5.txt` (those of earlier runs carry lower
+numbers).
 `HANDOFF_NO_FLOW=1` leaves the flow's stages out, for a build folder copied
 from another place.
 
@@ -212,29 +214,30 @@ The tile's die at 60% utilization of the frozen netlist is 138.94 by 92.61 um
 
 ## Release
 
-Release 1.2 is commit 53fef6a, the design of release 1.1 rebuilt by one
+Release 1.2 is commit b804605, the design of release 1.1 rebuilt by one
 `make -j2 signoff` in a clean clone with an empty build folder, with the flow
-fixes of `runs/closure_4.rst`. A second clean build of the same commit at
-another path ran beside it (`runs/closure_5.rst`); the commits after 53fef6a
-add records, the release 1.3 ECO's files and the view-margin measurement.
-They change no stage's script or input, and the own checks' makefile gains
-only a variable for the top's scan report and the `view-margin` target, so
-`make signoff` at a later commit runs release 1.2's stages unchanged. Those
-stages do not repeat exactly: the tile's placement gave the two builds two
-cells in other orientations (design review C31), so a rebuild can differ from
-build A from the tile's placement on. On build A's databases (T14, P14),
-`signoff run signoff/NAME.toml --release` gave:
+fixes of `runs/closure_4.rst` and the synthesis fix of design review C32. A
+second clean build of the same commit at another path ran beside it
+(`runs/closure_6.rst`). A first pair at 53fef6a (`runs/closure_5.rst`) gave
+SIGNOFF PASS in its build A, but a third build of that commit stopped in
+synthesis on a race in the platform's makefile (C32), so the pair was built
+again at the fixed commit. The commits after b804605 add records, the release
+1.3 ECO's targets and the view-margin measurements; they change no stage's
+script or input. Release 1.2's stages do not repeat exactly: the tile's
+placement gives two cells one of two orientations (design review C31), so a
+rebuild can differ from build A from the tile's placement on. On build A's
+databases (T16, P16), `signoff run signoff/NAME.toml --release` gave:
 
 | level | release run | verdict | record |
 |---|---|---|---|
-| vjet_tile | T14, `--release -j 4` | SIGNOFF PASS, 29 checks | `runs/tile_release_4.txt` |
-| vjet_top | P14 on T14, `--release -j 5` | SIGNOFF PASS, 31 checks | `runs/top_release_3.txt` |
+| vjet_tile | T16, `--release -j 4` | SIGNOFF PASS, 29 checks | `runs/tile_release_5.txt` |
+| vjet_top | P16 on T16, `--release -j 5` | SIGNOFF PASS, 31 checks | `runs/top_release_4.txt` |
 
-`make signoff` exited without error in build A (SIGNOFF PASS at both levels,
-every own check passing), and `signoff/pending` is empty. Build B's tile
-sign-off passed with 28 checks (its clone has no locked limits beside it);
-its top's sign-off, restarted after the out-of-memory killer stopped it
-beside a side run, was still running when this was written.
+`make signoff` exited without error in both builds (SIGNOFF PASS at both
+levels, every own check passing), and `signoff/pending` is empty. The top's
+rows of `runs/signoff.csv` are P16's, from
+`signoff run signoff/vjet_top.toml --record --only bench,size,placement,routing,power,slack,exceptions`
+on build A.
 
 Release 1.1 (commit 98bd73e, T12 and P12, `runs/closure_3.rst`) gave SIGNOFF
 PASS at both levels with `--release` (`runs/tile_release_3.txt`,
@@ -255,7 +258,14 @@ copy and the project's own checks on the ECO databases. `make
 eco-views-handoff`, `make eco-timing-reports` and `make eco-manifest` give
 its hand-off. The patch keeps release 1.2's twelve bench runs, and the
 threshold cases are part of the `sector_edges` case and run
-(`runs/eco_2.rst`). The tile's ECO is built on T14: 112 cells, 61 LVT
+(`runs/eco_2.rst`). On release 1.2's build A (`runs/eco_4.rst`), the
+tile's ECO on T16 added 112 cells with 35 LVT swaps (setup at SS +16.6 ps,
+hold at FF +13.1 ps in the flow's extraction), and its sign-off passed 28
+checks and failed only `record`, for want of a `vjet_tile_eco` row in
+`runs/signoff.csv`; release 1.2's tile netlists fail nine of the patched
+bench's twelve runs at gate level (`make eco-old-netlists-tile`). The top's
+ECO has not run on build A, and `make eco` has not run through. Earlier, on
+T14, the tile's ECO was built with 112 cells, 61 LVT
 swaps, setup at SS +15.5 ps and hold at FF +13.3 ps in the flow's
 extraction (`runs/eco_3.rst`). Its sign-off and the top's ECO were started
 and stopped for memory beside release 1.2's second build, so release 1.3 is
