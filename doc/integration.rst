@@ -525,6 +525,22 @@ driver, and they have not been measured this way.
 On release 1.2's tile (run T14) every figure of the table lies within 2.1 ps
 of T13's.
 
+On the whole chip, ``make chip-view-margin`` times the top with the tiles'
+views and flat, in func, one session a corner each, and compares each tile
+port's worst slack, flat less the views' (run P16 on T16, release 1.2's
+build A; ``runs/chip_margin_1.tsv``). Every figure is negative: the views
+read every port group too well at every corner. The worst differences, in
+ps, at SS, TT and FF: setup at the inputs -91.2, -58.3 and -45.0 (``tjet_pop``
+and ``vt_time`` of tile 3; ``cbus_*`` -81.0, -51.0, -40.8), hold at the
+inputs -24.9, -17.1 and -14.7 (``rst_n``, ``tjet_pop``, ``scan_in``), hold at
+the outputs -24.6, -15.9 and -11.1 (``scan_out``, ``tjet_data``), and setup at
+the outputs -10.3, -7.0 and -5.1. The input setup figures exceed the tile
+alone's at 100 ps of transition, from the transitions that the top delivers
+after the broadcast's long wires; the hold figures lie within about 2 ps of
+the table's at 0 ps. An integrator that times the chip with the views alone
+must keep at least these figures as margin; on P16 the top's hold read
++12.5 ps at FF with the views and +4.0 ps flat.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 22 20 18 18

@@ -149,8 +149,10 @@ Open
 
 - The tile's placement does not repeat exactly (C31).
 - The top's hold with the tiles' views reads +12.5 ps at FF on P16 and flat
-  timing +4.0 ps; ``make chip-view-margin`` (the views against the netlists
-  port by port on the whole chip) first stopped on a mismatch in its own
-  port lists and was running again when this was written, so its figures
-  are not recorded here.
+  timing +4.0 ps. ``make chip-view-margin`` (the views against the netlists
+  port by port on the whole chip, after a fix to its own port lists at
+  179d3ff) measured the views optimistic in every port group and corner,
+  up to 91.2 ps of input setup and 24.9 ps of hold at SS
+  (``chip_margin_1.tsv``, integration notes, section Timing by the tile's
+  views). Views that bound the netlist are left to a later release.
 - Release 1.3: ``eco_4.rst``.
