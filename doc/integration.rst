@@ -536,8 +536,8 @@ inputs -24.9, -17.1 and -14.7 (``rst_n``, ``tjet_pop``, ``scan_in``), hold at
 the outputs -24.6, -15.9 and -11.1 (``scan_out``, ``tjet_data``), and setup at
 the outputs -10.3, -7.0 and -5.1. The input setup figures exceed the tile
 alone's at 100 ps of transition, from the transitions that the top delivers
-after the broadcast's long wires; the hold figures lie within about 2 ps of
-the table's at 0 ps. An integrator that times the chip with the views alone
+after the broadcast's long wires; the hold figures are of the table's size
+at 0 ps (``cbus_*`` -23.5 ps against -26.9 ps at SS). An integrator that times the chip with the views alone
 must keep at least these figures as margin; on P16 the top's hold read
 +12.5 ps at FF with the views and +4.0 ps flat.
 
