@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/backend.tcl
 source $flow_dir/../common/checks.tcl
 
-# Signals stay on M7 and below, and M8 and M9 carry only the supply mesh.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+source $flow_dir/routing.tcl
+global_routing_layers
 global_route -congestion_report_file $reports/7_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -124,8 +124,8 @@ set skipped 0
 set touched {}
 set stream [open $reports/9_hold_patch_$round.rpt w]
 puts $stream "hold patch round $round: margins $view_margin ps (views) and $flat_margin ps (flat), setup floor $setup_floor ps at SS"
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+source $flow_dir/routing.tcl
+global_routing_layers
 global_route -start_incremental
 foreach target [lsort -index 0 $targets] {
   lassign $target name pin shortfall source setup
@@ -206,6 +206,7 @@ global_route -end_incremental -congestion_report_file $reports/9_hold_patch_$rou
 # A pin that the router names without an access point stops it. In this session a second try kept 65
 # markers (P13), so the database goes to a fresh session (hold_reroute.tcl) with those pins' nets named.
 write_stage $round_dir/preroute.odb
+detailed_routing_layers
 if {[catch {detailed_route -output_drc $reports/9_hold_patch_$round.drc.rpt -droute_end_iter 24 -verbose 1} message]} {
   set stream [open $round_dir/patch.log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]

@@ -4,7 +4,8 @@ source $flow_dir/../common/checks.tcl
 
 # the hold patch's route again, in a session of its own, with the nets of the pins that stopped the router
 # taken up (their guides stay)
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+source $flow_dir/routing.tcl
+detailed_routing_layers
 set stream [open $::env(HOLD_DIR)/no_access.txt]
 set names [lsort -unique [split [string trim [read $stream]] \n]]
 close $stream

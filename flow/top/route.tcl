@@ -3,7 +3,8 @@ set parasitics {estimate_parasitics -global_routing}
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/../common/backend.tcl
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+source $flow_dir/routing.tcl
+detailed_routing_layers
 # Run P7 stopped after four iterations with 22 markers, two of them M2 shorts in the hub. No repair round
 # follows, so the router goes on to a clean route. Markers that remain are counted by sign-off's routing
 # check.

@@ -86,13 +86,13 @@ cts-top: place-top views-tile
 
 groute-top: cts-top
 	$(STAGE) --name groute-top --stamp $(TOP_BUILD)/7_groute.hash --log $(TOP_BUILD)/logs/7_groute.log \
-		--inputs $(TOP_BUILD)/6_cts.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/global_route.tcl flow/common/backend.tcl flow/common/checks.tcl \
+		--inputs $(TOP_BUILD)/6_cts.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/global_route.tcl flow/top/routing.tcl flow/common/backend.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/7_groute.odb -- \
 		$(OPENROAD) flow/top/global_route.tcl
 
 route-top: groute-top
 	$(STAGE) --name route-top --stamp $(TOP_BUILD)/8_route.hash --log $(TOP_BUILD)/logs/8_route.log \
-		--inputs $(TOP_BUILD)/7_groute.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/route.tcl flow/common/backend.tcl \
+		--inputs $(TOP_BUILD)/7_groute.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) flow/top/route.tcl flow/top/routing.tcl flow/common/backend.tcl \
 		--outputs $(TOP_BUILD)/8_route.odb -- \
 		$(TOP_ROUTE_OPENROAD) flow/top/route.tcl
 
@@ -115,7 +115,7 @@ TOP_FLAT_INPUTS = $(TILE_BUILD)/final.v $(foreach corner,slow typical fast,$(TIL
 final-top: eco-top views-tile
 	$(STAGE) --name final-top --stamp $(TOP_BUILD)/9_final.hash --log $(TOP_BUILD)/logs/9_final.log \
 		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) $(TOP_FLAT_INPUTS) flow/top/final.tcl \
-			flow/top/hold_closure.sh flow/top/hold_extract.tcl flow/top/hold_patch.tcl flow/top/hold_reroute.tcl flow/common/backend.tcl flow/common/checks.tcl \
+			flow/top/hold_closure.sh flow/top/hold_extract.tcl flow/top/hold_patch.tcl flow/top/hold_reroute.tcl flow/top/routing.tcl flow/common/backend.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final_slow.spef -- \
 		sh -c 'HOLD_OPENROAD="$(TOP_ROUTE_OPENROAD)" HOLD_STA="$(TOP_HOLD_STA)" flow/top/hold_closure.sh && \
 			FINAL_START_DB=$$(cat $(TOP_BUILD)/9_hold/final_start) $(TOP_ROUTE_OPENROAD) flow/top/final.tcl'
