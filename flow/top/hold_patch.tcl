@@ -103,8 +103,32 @@ proc hold_patch_cell {shortfall} {
   return HB4xp67_ASAP7_75t_R
 }
 
+# An input pin on the pin's shortest path at FF, nearest the pin, whose latest path at SS keeps the setup floor,
+# as {name setup}, or nothing. Run P19 left the global route with hold misses of up to 5.5 ps at FF into
+# u_vertex.u_peak.quarter_value, whose D pins kept 13 ps of setup, while an inner pin of the same short path
+# (_36345_/A) kept 558 ps: a cell there delays the short path alone.
+proc upstream_pin {pin floor} {
+  set path [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0]
+  if {$path eq ""} { return "" }
+  # the points' pins are read before the next search frees the path
+  set pins {}
+  foreach point [get_property $path points] { lappend pins [get_property $point pin] }
+  foreach candidate [lreverse [lrange $pins 0 end-1]] {
+    set name [get_full_name $candidate]
+    if {[get_property $candidate direction] ne "input" || [string first / $name] < 0} continue
+    set iterm [sta::sta_to_db_pin $candidate]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set setup_path [lindex [find_timing_paths -through $candidate -path_delay max -scenes slow] 0]
+    set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
+    if {$setup >= $floor} { return [list $name $setup] }
+  }
+  return ""
+}
+
 # setup room at each pin, read before any change
-set targets {}
+# A pin without that room is patched upstream, on its shortest path, where there is. Pins that share an upstream
+# pin get one cell, for the largest shortfall.
+set patches [dict create]
 dict for {name item} $short {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -112,7 +136,24 @@ dict for {name item} $short {
   }
   set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
   set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
-  lappend targets [list $name $pin {*}$item $setup]
+  lassign $item shortfall source
+  if {$setup < $setup_floor} {
+    set upstream [upstream_pin $pin $setup_floor]
+    if {$upstream ne ""} {
+      lassign $upstream upstream_name upstream_setup
+      set source "$source, upstream of $name (setup [format %.1f $setup] ps there)"
+      set name $upstream_name
+      set setup $upstream_setup
+    }
+  }
+  if {![dict exists $patches $name] || [lindex [dict get $patches $name] 0] < $shortfall} {
+    dict set patches $name [list $shortfall $source $setup]
+  }
+}
+set targets {}
+dict for {name item} $patches {
+  lassign $item shortfall source setup
+  lappend targets [list $name [sta::find_pin $name] $shortfall $source $setup]
 }
 
 set placed {}
