@@ -163,6 +163,30 @@ foreach inst [$block getInsts] {
 set count 0
 set skipped 0
 set touched {}
+# The route's own markers: the detailed route of run P19 ended with 6, where nets meet tile 4's east edge
+# (a short and end-of-line keep-outs on M6 between net5522 and tile 4's pin tjet_data[217], and an M2
+# spacing of net8064 to the tile), and the round's route kept them through all its iterations. The first
+# round takes up every net that a marker of the route's report names, so that both routers route it anew.
+set marker_nets {}
+if {$round == 0} {
+  set stream [open $reports/8_route.drc.rpt]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        lappend marker_nets [string map {\\ {}} [string range $source 4 end]]
+      }
+    }
+  }
+  close $stream
+  set marker_nets [lsort -unique $marker_nets]
+  foreach name $marker_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      error "net $name of the route's markers not found"
+    }
+  }
+}
+lappend touched {*}$marker_nets
 set stream [open $reports/9_hold_patch_$round.rpt w]
 puts $stream "hold patch round $round: margins $view_margin ps (views) and $flat_margin ps (flat), setup floor $setup_floor ps at SS"
 source $flow_dir/routing.tcl
@@ -197,11 +221,12 @@ foreach item $unpatched {
 puts $stream "delay cells: $count; pins left for setup: $skipped; endpoints without a pin: [llength $unpatched]; cells to LVT: $swaps"
 close $stream
 puts "hold patch round $round: [llength $targets] pins short, $count delay cells, $skipped left for setup, [llength $unpatched] without a pin"
+puts "hold patch round $round: [llength $marker_nets] nets of the route's markers taken up"
 
 set counter [open $round_dir/patch.count w]
-puts $counter [expr {$count + $swaps}]
+puts $counter [expr {$count + $swaps + [llength $marker_nets]}]
 close $counter
-if {!$count} {
+if {!$count && ![llength $marker_nets]} {
   global_route -end_incremental
   if {$swaps} {
     write_stage $::env(HOLD_OUT)

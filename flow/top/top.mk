@@ -114,7 +114,7 @@ TOP_FLAT_INPUTS = $(TILE_BUILD)/final.v $(foreach corner,slow typical fast,$(TIL
 
 final-top: eco-top views-tile
 	$(STAGE) --name final-top --stamp $(TOP_BUILD)/9_final.hash --log $(TOP_BUILD)/logs/9_final.log \
-		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) $(TOP_FLAT_INPUTS) flow/top/final.tcl \
+		--inputs $(TOP_BUILD)/8_eco.odb $(TOP_BUILD)/reports/8_route.drc.rpt $(TOP_TILE_VIEW_FILES) $(TOP_COMMON) $(TOP_FLAT_INPUTS) flow/top/final.tcl \
 			flow/top/hold_closure.sh flow/top/hold_extract.tcl flow/top/hold_patch.tcl flow/top/hold_reroute.tcl flow/top/routing.tcl flow/common/backend.tcl flow/common/checks.tcl \
 		--outputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final_slow.spef -- \
 		sh -c 'HOLD_OPENROAD="$(TOP_ROUTE_OPENROAD)" HOLD_STA="$(TOP_HOLD_STA)" flow/top/hold_closure.sh && \
