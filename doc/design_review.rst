@@ -7,7 +7,8 @@ from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
-C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, and C32 in a third build of its commit. Each row gives
+C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, and C33
+and C34 in the mended design's top runs P18 and P19. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -489,3 +490,26 @@ unless another run is named.
        synthesis. A build of ``make -j2 synth-tile`` then ran one synthesis.
        Release 1.2's pair of builds starts again at the fixed commit.
      - the pair of clean builds at the fixed commit (``runs/closure_6.rst``)
+   * - C33
+     - The top's global router took M7 for blocked over the tiles, which
+       obstruct M1 to M6 and leave M7 free, because M7 was the top of its
+       routing range. No guide crossed a tile, so clock trunk nets that join
+       two tile rows ran round them through the gap between the tile columns,
+       and the registers behind them came out about 300 ps later than the tree
+       was built for (run P18: -274.6 ps setup and -264.3 ps hold at global
+       route).
+     - high
+     - The top's global routes reach M8 at no capacity, so that M7 is not the
+       top of the range, and take no adjustment on M7
+       (``flow/top/routing.tcl``). Detailed routes keep M7 as their top layer.
+     - run P19 (``runs/closure_8.rst``)
+   * - C34
+     - The top's hold patch put a delay cell only at the register or tile
+       input pin, and left a pin with under 50 ps of setup at SS. The short
+       paths into ``u_vertex.u_peak.quarter_value`` end on D pins with about
+       13 ps of setup, and global route's hold repair stops at its setup
+       margin on the same pins (RSZ-0064).
+     - medium
+     - The patch walks the pin's shortest path at FF back from the pin and
+       puts the cell on the nearest input pin that keeps the 50 ps.
+     - run P19's final stage (``runs/closure_8.rst``)

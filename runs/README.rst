@@ -46,6 +46,7 @@ T17        b804605   final        +12.6       0          +13.3 (FF)   0         
 P17        b804605   final        +15.2       0          +9.6 (FF)    0           0          109,641    closure_6.rst
 T18        fb23d74   final        +7.5        0          +9.0 (FF)    0           0          8,015      closure_7.rst
 P18        5f81924   global rt.   -274.6      -138,972   -264.3 (FF)  0           not run    109,654    closure_7.rst
+P19        b3ac8db   ECO          +15.4       0          -7.0 (FF)    0           6          109,686    closure_8.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -95,3 +96,8 @@ T18 and P18 are the mended design's build (``closure_7.rst``). T18's figures
 are sign-off's. P18 was stopped in its global-route stage, and its figures
 are the flow's first estimate after global route, before repair, the area
 that of the tree stage.
+
+P19 is P18's top built again from its tree database with the global-route
+fix of design review C33 (``closure_8.rst``). Its row gives the ECO stage's
+figures on the route's extraction with the tiles' views and the route's
+markers, and its area.

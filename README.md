@@ -20,16 +20,19 @@ The design at the head of `main` is **not signed off at the top**. Its RTL
 was mended so that every frame gives one `vtx_` word and one jet frame in
 event order, also outside the input contract (specification, Storage and
 loss), and its sign-off now times `scan_en` and `test_mode` in `shift` at both
-levels. One clean `make -j2 signoff` of it (record `runs/closure_7.rst`)
-gave:
+levels. One clean `make -j2 signoff` of it built the tile T18 and the top P18
+(record `runs/closure_7.rst`); P18 stopped in global route, and P19 is its
+top built again from P18's tree with the global-route fix of design review
+C33 (record `runs/closure_8.rst`):
 
 | level | run, commit | verdict |
 |---|---|---|
-| vjet_tile | T18, tile stages at 437b633, sign-off at fb23d74 | SIGNOFF PASS, 28 checks (`record` not applicable under `--record`); setup +7.5 ps at SS, hold +9.0 ps at FF, 14.39 mW, 39,220 cells placed; with `--release` at 4c7d301, SIGNOFF PASS, 29 checks (`runs/tile_release_6.txt`) |
-| vjet_top | P18 on T18, 5f81924 | stopped in global route: the flow's first estimate read setup -274.6 ps and hold -264.3 ps at FF, because the global router took three clock trunk nets round the tile rows; no sign-off, own check or hand-off ran |
+| vjet_tile | T18, tile stages at 437b633, sign-off at fb23d74 | SIGNOFF PASS, 28 checks (`record` not applicable under `--record`); setup +7.5 ps at SS, hold +9.0 ps at FF, 14.39 mW, 39,220 cells placed; with `--release` at 4c7d301, SIGNOFF PASS, 29 checks (`runs/tile_release_6.txt`); the tile's sign-off in the first `make -j2 signoff` of P19 (at 1362d8c) gave SIGNOFF PASS again, 28 checks |
+| vjet_top | P18 on T18, 5f81924 | stopped in global route: setup -274.6 ps and hold -264.3 ps at FF, because the global router took M7 for blocked over the tiles and routed three clock trunk nets round the tile rows |
+| vjet_top | P19 on T18, b3ac8db | routed; the final stage and the top's sign-off had not finished when this was written: global route setup -2.2 ps and hold -5.5 ps at FF after repair, 6 router markers at tile 4's east edge, ECO stage setup +15.4 ps and hold -7.0 ps on the route's extraction |
 
 The top's miss is listed in `signoff/pending`. The own checks and the flat
-timing of the whole chip have not run on the mended design.
+timing of the whole chip have not passed on the mended design.
 
 Release 1.2 (commit b804605) is the last design signed off at both levels,
 and every one of the project's own checks passed on it, but it carries the
@@ -189,7 +192,8 @@ routing, so the spread comes from the machine's load. With the ECO step
 and in 39.0 minutes (2338 s) at 44f194a beside release 1.2's release runs and
 second build, its top placement taking 24.5 minutes. Without the ECO step it
 passed at 5f81924 in a clean clone with an empty HOME in 57.7 minutes
-(3,462 s), beside the mended design's clean build (`runs/closure_7.rst`).
+(3,462 s), beside the mended design's clean build (`runs/closure_7.rst`), and at 1362d8c in
+52.1 minutes (3,124 s), beside the top's route of run P19 (`runs/closure_8.rst`).
 `make` builds the tile, `make gds-top` the top, and every stage is
 redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
