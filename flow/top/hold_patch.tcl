@@ -165,17 +165,16 @@ set skipped 0
 set touched {}
 # The route's own markers: the detailed route of run P19 ended with 6, where nets meet tile 4's east edge
 # (a short and end-of-line keep-outs on M6 between net5522 and tile 4's pin tjet_data[217], and an M2
-# spacing of net8064 to the tile), and the round's route kept them through all its iterations. The first
+# spacing of net8064 to the tile), and the round's route still had 6 after five of its iterations. The first
 # round takes up every net that a marker of the route's report names, so that both routers route it anew.
 set marker_nets {}
 if {$round == 0} {
   set stream [open $reports/8_route.drc.rpt]
   foreach line [split [read $stream] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[string match net:* $source]} {
-        lappend marker_nets [string map {\\ {}} [string range $source 4 end]]
-      }
+    # the names stay as the report gives them: a bus bit of the top reads tjet_data\[217\] in the database
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend marker_nets $name
     }
   }
   close $stream
