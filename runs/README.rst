@@ -46,7 +46,7 @@ T17        b804605   final        +12.6       0          +13.3 (FF)   0         
 P17        b804605   final        +15.2       0          +9.6 (FF)    0           0          109,641    closure_6.rst
 T18        fb23d74   final        +7.5        0          +9.0 (FF)    0           0          8,015      closure_7.rst
 P18        5f81924   global rt.   -274.6      -138,972   -264.3 (FF)  0           not run    109,654    closure_7.rst
-P19        b3ac8db   ECO          +15.4       0          -7.0 (FF)    0           6          109,686    closure_8.rst
+P19        ac18818   ECO          +15.4       0          -7.0 (FF)    0           6          109,686    closure_8.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top

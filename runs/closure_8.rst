@@ -128,7 +128,11 @@ stopped there.
 The first hold-patch round now takes up every net that a marker of the
 route's report names (``net5522``, ``net8064`` and ``tjet_data[217]``), so
 that the global and detailed routers route them anew beside the patch's
-nets.
+nets (b3ac8db). Its first run stopped in round 0: it read the report's
+sources as a Tcl list, which drops the backslashes of the database's name
+``tjet_data\[217\]``, and the net was not found. At ac18818 the names stay
+as the report gives them, and the final stage ran again from the ECO
+stage's database.
 
 CI
 --
