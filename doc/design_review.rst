@@ -8,7 +8,7 @@ and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
 C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, and C33
-and C34 in the mended design's top runs P18 and P19. Each row gives
+to C35 in the mended design's top runs P18 and P19. Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -513,3 +513,15 @@ unless another run is named.
      - The patch walks the pin's shortest path at FF back from the pin and
        puts the cell on the nearest input pin that keeps the 50 ps.
      - run P19's final stage (``runs/closure_8.rst``)
+   * - C35
+     - With M7 free over the tiles (C33), the top's route of run P19 left 6
+       markers where two nets meet tile 4's east edge, and the final stage's
+       hold-patch route, which takes up those nets and routes them anew, left
+       5: ``net5522`` ends on M6 0.055 um inside the tile against its pin
+       ``tjet_data[215]``. Its guide runs on M7 in the column of global-route
+       cells that straddles the tile's edge, where the tile's M6 pins stand.
+     - high
+     - Open: keep the top's M7 guides out of the cells that straddle a
+       tile's pin edges, then route again. The top is not signed off
+       (``signoff/pending``).
+     - run P19's route and final stage (``runs/closure_8.rst``)

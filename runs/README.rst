@@ -100,4 +100,5 @@ that of the tree stage.
 P19 is P18's top built again from its tree database with the global-route
 fix of design review C33 (``closure_8.rst``). Its row gives the ECO stage's
 figures on the route's extraction with the tiles' views and the route's
-markers, and its area.
+markers, and its area. Its final stage failed on the hold patch's route
+(5 markers), so it has no final database.

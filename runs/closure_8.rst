@@ -134,6 +134,34 @@ sources as a Tcl list, which drops the backslashes of the database's name
 as the report gives them, and the final stage ran again from the ECO
 stage's database.
 
+Final stage, third try
+----------------------
+
+Round 0 read the same flat figures as the first try and made the same
+patch: 5 cells to LVT, the same 3 delay cells, and the 3 nets of the route's
+markers taken up (173 nets routed again in all). The route's iterations
+read 259, 91 and 85 markers, and then 5 in each of the remaining 21, so the
+stage failed after 74 minutes, and the top's sign-off and the own checks did
+not run. ``net8064`` routed clean. ``net5522`` again ends on M6 0.055 um
+inside tile 4, now against the tile's output pin ``tjet_data[215]`` at
+(141.05, 226.24): a short with the pin and with the tile, and three
+end-of-line keep-outs.
+
+Its global route is the same as the route's: M6 along the south edge of
+tile 4 (y 211.47 to 212.04) to x 141.36, then M7 upright in the column of
+global-route cells from x 140.79 to 141.36, which straddles the tile's east
+edge (x 141.10), to y 222.87, and M6 east to its driver at (141.9, 222.2).
+The tile's M6 pins stand on that edge, and only 0.26 um of the column lies
+outside the tile. The likely cause is that the detailed router finds no
+legal place there for the via between M6 and M7 and its M6 end. This is a
+reading of the geometry and the guides; no route without that M7 guide has
+been tried.
+
+Next: keep the top's M7 guides out of the global-route cells that straddle
+a tile's pin edges (a routing blockage on M7 along those edges for the global
+routes, or a macro extension), and judge the route's markers at the route
+stage before the final stage runs again.
+
 CI
 --
 
@@ -141,3 +169,15 @@ CI
 3,124 s, beside P19's route; its top placement took 2,090 s. The commits
 after it change the hold patch, the final stage's inputs and records, none
 of which CI runs.
+
+Open
+----
+
+- P19's final stage: the route's marker at tile 4's east edge (above), then
+  the final stage, the top's sign-off, flat timing, the own checks, the
+  release runs and the hand-off of the mended design.
+- The flat setup miss of round 0 (-11.3 ps at SS into tile 7's
+  ``vt_time_q[2]``) is left to the patch's LVT swaps; no round after them
+  has been timed yet.
+- The survivors and the ``flood`` case's spacing listed in
+  ``closure_7.rst``.

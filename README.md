@@ -29,10 +29,13 @@ C33 (record `runs/closure_8.rst`):
 |---|---|---|
 | vjet_tile | T18, tile stages at 437b633, sign-off at fb23d74 | SIGNOFF PASS, 28 checks (`record` not applicable under `--record`); setup +7.5 ps at SS, hold +9.0 ps at FF, 14.39 mW, 39,220 cells placed; with `--release` at 4c7d301, SIGNOFF PASS, 29 checks (`runs/tile_release_6.txt`); the tile's sign-off in the first `make -j2 signoff` of P19 (at 1362d8c) gave SIGNOFF PASS again, 28 checks |
 | vjet_top | P18 on T18, 5f81924 | stopped in global route: setup -274.6 ps and hold -264.3 ps at FF, because the global router took M7 for blocked over the tiles and routed three clock trunk nets round the tile rows |
-| vjet_top | P19 on T18, stages to ECO with the scripts of c32d7bd, final stage at ac18818 | routed; the final stage and the top's sign-off had not finished when this was written: global route setup -2.2 ps and hold -5.5 ps at FF after repair, 6 router markers at tile 4's east edge, ECO stage setup +15.4 ps and hold -7.0 ps on the route's extraction |
+| vjet_top | P19 on T18, stages to ECO with the scripts of c32d7bd, final stage at ac18818 | not signed off: global route setup -2.2 ps and hold -5.5 ps at FF after repair; the route left 6 markers at tile 4's east edge; the ECO stage read setup +15.4 ps and hold -7.0 ps on the route's extraction; the final stage's hold patch routed two of the three marker nets clean and failed on 5 markers of `net5522` against tile 4's pin `tjet_data[215]`, so the top's sign-off and the own checks did not run |
 
-The top's miss is listed in `signoff/pending`. The own checks and the flat
-timing of the whole chip have not passed on the mended design.
+The top's miss is listed in `signoff/pending`. The own checks have not run on
+the mended design. Flat timing of the whole chip, read by the final stage's
+first round on P19's ECO database, misses setup by 11.3 ps at SS in `func`
+(a broadcast register into tile 7), which that round's patch takes to LVT
+cells; no round after the patch has been timed.
 
 Release 1.2 (commit b804605) is the last design signed off at both levels,
 and every one of the project's own checks passed on it, but it carries the
