@@ -521,7 +521,9 @@ unless another run is named.
        ``tjet_data[215]``. Its guide runs on M7 in the column of global-route
        cells that straddles the tile's edge, where the tile's M6 pins stand.
      - high
-     - Open: keep the top's M7 guides out of the cells that straddle a
-       tile's pin edges, then route again. The top is not signed off
+     - The top's global routes give M7 no capacity within 0.6 um of each
+       tile's east and west edge (``flow/top/routing.tcl``): a scratch global
+       route then put no M7 guide across a tile's vertical edge (47 before)
+       at the same slack. Not yet routed; the top is not signed off
        (``signoff/pending``).
      - run P19's route and final stage (``runs/closure_8.rst``)

@@ -157,10 +157,26 @@ legal place there for the via between M6 and M7 and its M6 end. This is a
 reading of the geometry and the guides; no route without that M7 guide has
 been tried.
 
-Next: keep the top's M7 guides out of the global-route cells that straddle
-a tile's pin edges (a routing blockage on M7 along those edges for the global
-routes, or a macro extension), and judge the route's markers at the route
-stage before the final stage runs again.
+Fix for the next run, judged at global route only: the top's global routes
+set M7's capacity to zero in a strip 0.6 um to each side of every tile's
+east and west edge (``tile_edge_strips`` in ``flow/top/routing.tcl``). Two
+scratch global routes of P18's tree database with the flow's layers, in
+sessions of their own:
+
+=====================  ==================  ==========  ==========
+strips                 M7 guides across    setup, ps   hold, ps
+                       a tile's vertical
+                       edge
+=====================  ==================  ==========  ==========
+none                   47                  -42.3       -28.6
+0.6 um, M7 at 0        0                   -42.4       -28.6
+=====================  ==================  ==========  ==========
+
+With the strips, ``net5522`` runs on M5 in the gap (x 141.36 to 141.93)
+instead of M7 across the edge, and ``net8064``'s M5 trunk moves from the
+straddling column to x 144.2. The global-route stage and everything after it
+run again with this change; the route's markers are to be judged at the
+route stage before the final stage runs.
 
 CI
 --
@@ -173,8 +189,8 @@ of which CI runs.
 Open
 ----
 
-- P19's final stage: the route's marker at tile 4's east edge (above), then
-  the final stage, the top's sign-off, flat timing, the own checks, the
+- The top from global route on, with the tile-edge strips: the route's
+  markers at the tiles' edges, then the final stage, the top's sign-off, flat timing, the own checks, the
   release runs and the hand-off of the mended design.
 - The flat setup miss of round 0 (-11.3 ps at SS into tile 7's
   ``vt_time_q[2]``) is left to the patch's LVT swaps; no round after them

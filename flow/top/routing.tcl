@@ -23,6 +23,31 @@ proc global_routing_layers {} {
   set_global_routing_layer_adjustment $min_signal_layer-M6 $routing_adjustment
   set_global_routing_layer_adjustment $max_signal_layer 0
   set_global_routing_layer_adjustment $guard_layer 1.0
+  tile_edge_strips
+}
+
+# No M7 guide in the global-route cells that straddle a tile's east or west edge, where the tile's M4 and M6
+# pins stand. On run P19 the guide of net5522 ran on M7 in the column from x 140.79 to 141.36 across tile 4's
+# east edge (x 141.10), and the detailed router left it on M6 0.055 um inside the tile, against the tile's
+# pins, in the route and again in the final stage's hold patch. A scratch global route of P19's tree database
+# with these strips put no M7 guide across a tile's vertical edge (47 without them), moved net5522 onto M5 in
+# the gap, and read the same slack before repair (-42.4 ps setup, -28.6 ps hold at FF).
+set tile_edge_strip 0.6
+proc tile_edge_strips {} {
+  global tile_edge_strip max_signal_layer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "vjet_tile"} continue
+    set box [$inst getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    foreach x [list [$box xMin] [$box xMax]] {
+      set x [expr {double($x) / $dbu}]
+      set_global_routing_region_adjustment [list [expr {$x - $tile_edge_strip}] $y0 [expr {$x + $tile_edge_strip}] $y1] \
+        -layer $max_signal_layer -adjustment 1.0
+    }
+  }
 }
 
 proc detailed_routing_layers {} {
