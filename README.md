@@ -31,6 +31,11 @@ C33 (record `runs/closure_8.rst`):
 | vjet_top | P18 on T18, 5f81924 | stopped in global route: setup -274.6 ps and hold -264.3 ps at FF, because the global router took M7 for blocked over the tiles and routed three clock trunk nets round the tile rows |
 | vjet_top | P19 on T18, stages to ECO with the scripts of c32d7bd, final stage at ac18818 | not signed off: global route setup -2.2 ps and hold -5.5 ps at FF after repair; the route left 6 markers at tile 4's east edge; the ECO stage read setup +15.4 ps and hold -7.0 ps on the route's extraction; the final stage's hold patch routed two of the three marker nets clean and failed on 5 markers of `net5522` against tile 4's pin `tjet_data[215]`, so the top's sign-off and the own checks did not run |
 
+The fix that design review C35 records (no M7 in the top's global routes
+within 0.6 um of the tiles' east and west edges, commit 01005ef) has been
+judged at global route only; the top's stages from global route on run again
+with it.
+
 The top's miss is listed in `signoff/pending`. The own checks have not run on
 the mended design. Flat timing of the whole chip, read by the final stage's
 first round on P19's ECO database, misses setup by 11.3 ps at SS in `func`
