@@ -131,10 +131,7 @@ starts closer than 150 cycles, or skew beyond 8 cycles), a candidate that finds
 the write buffer full or its event slot still unread is dropped and counted in
 DROP_OVERFLOW. The vertex times and jets of events that start before the inputs
 have been idle for 1,000 cycles are then not guaranteed, but every event still
-gives one ``vtx_`` word and one jet frame, in event order. For this the
-estimator and each tile's vertex-time queue count up to 255 events held back,
-and each tile counts up to 63 frames of one stream that find the same event
-slot unread. A longer flood can still lose events until the next core reset.
+gives one ``vtx_`` word and one jet frame, in event order.
 
 Jet building
 ~~~~~~~~~~~~

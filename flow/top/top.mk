@@ -17,8 +17,9 @@ TOP_EARLY_FILES = $(foreach file,vjet_tile.lef vjet_tile_slow.lib vjet_tile_fast
 TOP_EARLY_ENV = env TOP_TILE_LEF=$(TOP_TILE_EARLY)/vjet_tile.lef TOP_TILE_LIB_SLOW=$(TOP_TILE_EARLY)/vjet_tile_slow.lib \
 	TOP_TILE_LIB_FAST=$(TOP_TILE_EARLY)/vjet_tile_fast.lib
 # The router's result depends on its thread count, so every stage's count is fixed here and the release is
-# built with these values. Seven leave room for a second build beside this one on fifteen cores.
-TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 7
+# built with these values. The top's route, ECO and final stages run after the tile's layout is done, so
+# twelve leave three cores for the function checks beside them.
+TOP_ROUTE_OPENROAD = openroad -exit -no_init -threads 12
 TOP_COMMON := flow/common/stage.py flow/common/setup.tcl flow/top/settings.tcl flow/top/load.tcl $(TOP_SDC)
 export TOP_BUILD TOP_SDC TOP_NETLIST TOP_TILE_LEF TOP_TILE_LIB_SLOW TOP_TILE_LIB_FAST TOP_TILE_LIB_TYPICAL
 

@@ -35,8 +35,10 @@ module vjet_slot_table #(
   logic [6:0]            pending [4];
   logic [1:0]            lane_skip;
   logic [1:0]            skip_slot [2];
-  logic [5:0]            skip_count [4][2];
-  logic [5:0]            skip_count_next [4][2];
+  logic [31:0]           skip_count [4][2];
+  logic [31:0]           skip_count_next [4][2];
+  logic                  skip_down [4][2];
+  logic                  skip_up [4][2];
   logic [1:0]            skipped [4];
   logic [1:0]            skipped_more [4];
   logic [FILL_WIDTH-1:0] reserved;
@@ -162,12 +164,14 @@ module vjet_slot_table #(
     end
   end
 
-  // skipped frames per slot and lane
+  // Skipped frames per slot and lane. The counts are as wide as the status counters, so that no burst, however
+  // long, wraps them. Their flags come from the held count and this cycle's step, not from the sum.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < 2; k++) begin
-        skip_count_next[s][k] = skip_count[s][k] - 6'(slot_freed[s] && skipped[s][k])
-                                + 6'(lane_first[k] && slot[k] == 2'(s) && skip[k]);
+        skip_down[s][k] = slot_freed[s] && skipped[s][k];
+        skip_up[s][k] = lane_first[k] && slot[k] == 2'(s) && skip[k];
+        skip_count_next[s][k] = skip_count[s][k] - 32'(skip_down[s][k]) + 32'(skip_up[s][k]);
       end
     end
   end
@@ -194,8 +198,8 @@ module vjet_slot_table #(
         ended[s] <= 2'b00;
         skipped[s] <= 2'b00;
         skipped_more[s] <= 2'b00;
-        skip_count[s][0] <= 6'd0;
-        skip_count[s][1] <= 6'd0;
+        skip_count[s][0] <= 32'd0;
+        skip_count[s][1] <= 32'd0;
         count[s] <= 7'd0;
         pending[s] <= 7'd0;
       end
@@ -208,8 +212,11 @@ module vjet_slot_table #(
             ended[s][k] <= 1'b1;
           end
           skip_count[s][k] <= skip_count_next[s][k];
-          skipped[s][k] <= skip_count_next[s][k] != 6'd0;
-          skipped_more[s][k] <= skip_count_next[s][k] > 6'd1;
+          // next != 0 and next > 1, for next = count - down + up, where down implies count >= 1
+          skipped[s][k] <= skip_up[s][k] || (skipped_more[s][k] || (skipped[s][k] && !skip_down[s][k]));
+          skipped_more[s][k] <= (skip_count[s][k] > 32'd2)
+                                || (skip_count[s][k] == 32'd2 && (skip_up[s][k] || !skip_down[s][k]))
+                                || (skip_count[s][k] == 32'd1 && skip_up[s][k] && !skip_down[s][k]);
         end
         count[s] <= (slot_freed[s] ? 7'd0 : count[s]) + 7'(accepted_to[s]);
         pending[s] <= pending[s] + 7'(accepted_to[s]) - 7'(drained[s]);

@@ -15,23 +15,24 @@ module vjet_vt_queue (
   logic        full;
   logic        accept;
   logic        refill;
-  logic [7:0]  overflow;
+  logic [31:0] overflow;
   logic [2:0]  count_after_pop;
 
   // Strobes that find the queue full, which only happens outside the input contract, are counted and queued
-  // later as absent vertex times, so the tile still ends one event for each strobe.
+  // later as absent vertex times, so the tile still ends one event for each strobe. The count is as wide as
+  // the status counters, so that no burst, however long, wraps it.
   assign full = count == 3'd4 && !pop;
-  assign accept = push && !full && overflow == 8'd0;
-  assign refill = !full && overflow != 8'd0;
+  assign accept = push && !full && overflow == 32'd0;
+  assign refill = !full && overflow != 32'd0;
   assign count_after_pop = count - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
-      overflow <= 8'd0;
+      overflow <= 32'd0;
     end else begin
       count <= count_after_pop + 3'(accept || refill);
-      overflow <= overflow + 8'(push && !accept) - 8'(refill);
+      overflow <= overflow + 32'(push && !accept) - 32'(refill);
     end
   end
 

@@ -17,7 +17,7 @@ module vjet_peak (
   logic [1:0][10:0] half_value;
   logic [1:0][3:0]  half_index;
   logic             half_valid;
-  logic [7:0]       overwritten;
+  logic [31:0]      overwritten;
 
   // largest of four, the first on a tie
   function automatic logic [12:0] select_four(input logic [3:0][10:0] value);
@@ -76,13 +76,14 @@ module vjet_peak (
   end
 
   // A result that a later search overwrites before the estimator takes it is counted, and each count is
-  // answered by an absent vertex time ahead of the held result, so no event drops out of the vt_ stream.
+  // answered by an absent vertex time ahead of the held result, so no event drops out of the vt_ stream. The
+  // count is as wide as the status counters, so that no burst, however long, wraps it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quarter_valid <= 1'b0;
       half_valid <= 1'b0;
       ready <= 1'b0;
-      overwritten <= 8'd0;
+      overwritten <= 32'd0;
     end else begin
       quarter_valid <= search_valid;
       half_valid <= quarter_valid;
@@ -91,10 +92,10 @@ module vjet_peak (
       end else if (taken) begin
         ready <= 1'b0;
       end
-      overwritten <= overwritten + 8'(half_valid && ready && !taken) - 8'(skip_taken);
+      overwritten <= overwritten + 32'(half_valid && ready && !taken) - 32'(skip_taken);
     end
   end
 
-  assign skipped = overwritten != 8'd0;
+  assign skipped = overwritten != 32'd0;
 
 endmodule
