@@ -6,15 +6,16 @@ set reports $build/reports
 set sdc constraints/vjet_tile_flow.sdc
 
 # floorplan
-# The outline was set at RTL freeze, a 1.5:1 die around a core that the frozen netlist filled to 60%, and the
-# top is built around it. Later netlists keep that core and fill it a little more.
+# The die was set at RTL freeze, 1.5:1 around a core that the frozen netlist filled to 60%, and the top is
+# built around it. The mended netlist fills that core to 63.3%, so the core's margin is half a grid step and
+# the core grows inside the same die.
 set utilization 0.60
 set aspect 1.5
-set core_width 134.622
-set core_height 88.29
+set core_width 136.782
+set core_height 90.45
 # 2.16 um is a whole number of rows and of M4 tracks, so a bank placed on that grid has its pins on tracks.
 set grid 2.16
-set margin $grid
+set margin [expr {$grid / 2}]
 set bank_halo 4.32
 set tap_distance 25
 
