@@ -129,9 +129,10 @@ counts once in each tile.
 No other loss occurs for inputs that keep the input contract. Outside it (frame
 starts closer than 150 cycles, or skew beyond 8 cycles), a candidate that finds
 the write buffer full or its event slot still unread is dropped and counted in
-DROP_OVERFLOW. The vertex times and jets of events that start before the inputs
-have been idle for 1,000 cycles are then not guaranteed, but every event still
-gives one ``vtx_`` word and one jet frame, in event order.
+DROP_OVERFLOW. The vertex times and jets are then not guaranteed until an event
+starts after the inputs have been idle for 1,000 cycles plus 10 cycles for each
+event that started since the last guaranteed one. Every event still gives one
+``vtx_`` word and one jet frame, in event order.
 
 Jet building
 ~~~~~~~~~~~~

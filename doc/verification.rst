@@ -112,12 +112,13 @@ plusargs                                traffic         what the run adds to the
 ``+test=ahb_errors +hclk_ns=4.013``     smoke           register map and AHB-Lite responses
 ======================================  ==============  ===================================================
 
-Two runs also play a case outside the input contract (section Cases outside
-the contract). The ``misaligned`` run plays ``five_frames`` before its own
-case, and the ``overload`` run plays ``flood`` after its own case. Between two
-cases the bench holds ``rst_n`` low for four ``clk`` cycles, reads ID until
-the slave answers OKAY and waits 20 idle cycles, as after the first reset, so
-every case starts with the registers at their reset values.
+Two runs also play cases outside the input contract (section Cases outside
+the contract). The ``misaligned`` run plays ``five_frames`` and ``long_burst``
+before its own case, and the ``overload`` run plays ``flood`` and ``recovery``
+after its own case. Between two cases the bench holds ``rst_n`` low for four
+``clk`` cycles, reads ID until the slave answers OKAY and waits 20 idle cycles,
+as after the first reset, so every case starts with the registers at their
+reset values.
 
 The ``ahb_errors`` run uses an ``hclk`` period of 4.013 ns, so that the phase
 of ``hclk`` against ``clk`` sweeps through a whole cycle while the handshake
@@ -154,11 +155,12 @@ Cases outside the contract
 
 Outside the input contract the specification (section Storage and loss)
 fixes less: every event still gives one ``vtx_`` word and one jet frame, in
-event order, but the values of an event that starts before the inputs have
-been idle for 1,000 cycles are free. The reference model takes an event out
-of the guarantee when its frames start less than 150 cycles from those of the
-event before or after it, or are skewed beyond 8 cycles, and keeps every later
-event out until an idle stretch of 1,000 cycles. The case generator marks the
+event order, but the values of events that start before the stated idle time
+are free. The reference model takes an event out of the guarantee when its
+frames start less than 150 cycles from those of the event before or after it,
+or are skewed beyond 8 cycles. It keeps every later event out until one starts
+after an idle stretch of the length that the specification gives for the
+number of events since the last guaranteed one. The case generator marks the
 words of these events free. The bench accepts a free vertex-time word whatever
 its value, and takes a free jet line for a whole frame, whatever its words, up
 to the next ``jet_last``. The event-number pairing check still applies to
@@ -175,22 +177,37 @@ cases keep no latency bound.
   cycles apart, each with one timed track and one untimed candidate at phi 90.
   The six must come out exact as events 5 to 10, each with its vertex time and
   a one-member jet from tile 4.
-* ``flood`` plays seven bursts. Each is followed by 1,000 idle cycles and four
-  events inside the contract, of 40 to 100 words, or of 128 words with 64
-  candidates in the sector of the tile that the burst loaded. The bursts are
-  four events of 40 to 64 words with 20 to 60 idle cycles between them, eight
-  16-word frames that load tile 0 with one to eight idle cycles between them,
-  four events 150 cycles apart whose candidate frames start 14 and 31 cycles
-  after the tracks and load tiles 4 and 5, and four floods of 6 to 12 frames
-  of 1 to 10 words with 2 to 5 idle cycles between them.
-  The floods load tile 0, tile 4, tile 0 through halo copies from sectors 7
-  and 1, and tile 0 again with the track frames 12 cycles late. No tile gets
-  more than 32 candidates of a burst event, so DROP_SECTOR and DROP_STORE are
-  compared.
+* ``flood`` plays seven bursts. Each is followed by exactly the idle time that
+  the specification requires after it and by four events inside the contract,
+  of 40 to 100 words, or of 128 words with 64 candidates in the sector of the
+  tile that the burst loaded. The bursts are four events of 40 to 64 words
+  with 20 to 60 idle cycles between them, eight 16-word frames that load tile
+  0 with one to eight idle cycles between them, four events 150 cycles apart
+  whose candidate frames start 14 and 31 cycles after the tracks and load
+  tiles 4 and 5, and four floods of 6 to 12 frames of 1 to 10 words with 2 to
+  5 idle cycles between them. The floods load tile 0, tile 4, tile 0 through
+  halo copies from sectors 7 and 1, and tile 0 again with the track frames 12
+  cycles late. No tile gets more than 32 candidates of a burst event, so
+  DROP_SECTOR and DROP_STORE are compared.
+* ``long_burst`` starts 1,064 one-word frames on all three streams, one in
+  every other cycle, each with one timed track and one untimed candidate of
+  sector 6 on each candidate stream. This holds back far more events than a
+  tile has event slots or queued vertex times. The 11,640 idle cycles that
+  follow are exactly the time that the specification requires. Then come
+  twelve one-word events 150 cycles apart, each with one timed track and one
+  timed candidate at phi 90. They must come out exact as events 1,064 to
+  1,075, each with its vertex time and a one-member jet from tile 4.
+* ``recovery`` starts 400 one-word frames on every cycle, whose two candidates
+  step through the sectors. Of the burst shapes that were measured, frames on
+  every cycle need the longest idle time for their number of events. After
+  exactly the idle time that the specification requires (5,000 cycles) follow
+  three events 150 cycles apart, each with one untimed candidate at place 135
+  of every sector. They must come out exact as events 400 to 402, each with a
+  one-member jet from every tile.
 
-Neither case holds a candidate with pt equal to the reset SEED_THRESHOLD of
-20, so their expected files also hold for the seed rule of the release 1.3
-ECO.
+No guaranteed event of these cases holds a candidate with pt equal to the
+reset SEED_THRESHOLD of 20, so their expected files also hold for the seed
+rule of the release 1.3 ECO.
 
 Core reset tests
 ~~~~~~~~~~~~~~~~
@@ -303,7 +320,7 @@ its other bits are zero.
 
 AHB operations run in file order, each from the later of its start cycle and
 the end of the previous one. The bench holds at most 16384 stimulus lines,
-4096 jet words, 512 vertex-time words, 256 operations and 512 events.
+4096 jet words, 2048 vertex-time words, 256 operations and 2048 events.
 
 Figures
 -------

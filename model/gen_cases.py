@@ -784,9 +784,6 @@ def case_five_frames():
     return traffic
 
 
-IDLE_AFTER_BURST = 1000
-
-
 # keeps each tile's share of an event, own and halo copies, within the survivor store
 def within_store(words):
     load = [0] * model.TILES
@@ -872,7 +869,7 @@ def case_flood():
             gaps = [rng.randint(2, 5) for _ in lengths]
         end = play_burst(traffic, start, events, gaps, offsets)
 
-        start = end + IDLE_AFTER_BURST
+        start = end + model.recovery_cycles(len(events))
         for index in range(4):
             if index == 2 and tile is not None:
                 tracks, (cand0, cand1) = single_sector_burst(rng, 128, tile, 96)
@@ -882,6 +879,49 @@ def case_flood():
 
         # the next burst waits until the last of these events is past its jet bound
         start += 3 * SPACING + 450
+    return traffic
+
+
+LONG_BURST_FRAMES = 1064
+
+
+# one-word frames on every other cycle hold back far more events in each tile than its four slots and
+# four queued vertex times, and the events after the idle stretch must come out exact and in step
+def case_long_burst():
+    rng = random.Random(1013)
+    traffic = Traffic(outside=True)
+    for index in range(LONG_BURST_FRAMES):
+        tracks = [encode(5, 0, 0, rng.randint(-50, 50), 2)]
+        cand0, cand1 = ([encode(rng.randint(1, 900), rng.randint(-200, 200), sector_phi(6, rng.randint(0, 179)))]
+                        for _ in range(2))
+        traffic.event(FIRST_EVENT + 2 * index, tracks, cand0, cand1)
+
+    start = FIRST_EVENT + 2 * (LONG_BURST_FRAMES - 1) + 1 + model.recovery_cycles(LONG_BURST_FRAMES)
+    for index in range(12):
+        traffic.event(start + index * SPACING, [encode(5, 0, 0, 100 + index, 2)],
+                      [encode(500 + index, 10 * (index + 5), 90, 100 + index, 2)], [0])
+    return traffic
+
+
+RECOVERY_FRAMES = 400
+
+
+# one-word frames on every cycle hold back the most events for their length. the first event after
+# exactly the stated idle time must come out exact, with a jet in every tile
+def case_recovery():
+    rng = random.Random(1014)
+    traffic = Traffic(outside=True)
+    for index in range(RECOVERY_FRAMES):
+        tracks = [encode(rng.randint(2, 40), 0, 0, rng.randint(-300, 300), rng.randint(0, 15))]
+        cand0, cand1 = ([encode(rng.randint(21, 900), rng.randint(-300, 300),
+                                sector_phi(2 * index + lane, rng.randint(0, 179)), rng.randint(-300, 300),
+                                rng.randint(0, 15))] for lane in range(2))
+        traffic.event(FIRST_EVENT + index, tracks, cand0, cand1)
+
+    start = FIRST_EVENT + RECOVERY_FRAMES + model.recovery_cycles(RECOVERY_FRAMES)
+    for index in range(3):
+        words = [encode(600 + 10 * index + tile, 20 * index, sector_phi(tile, 135)) for tile in range(8)]
+        traffic.event(start + index * SPACING, [encode(5, 0, 0, 100 + index, 2)] + [0] * 3, words[:4], words[4:])
     return traffic
 
 
@@ -899,6 +939,8 @@ CASE_BUILDERS = {
     "smoke": case_smoke,
     "five_frames": case_five_frames,
     "flood": case_flood,
+    "long_burst": case_long_burst,
+    "recovery": case_recovery,
 }
 
 
@@ -996,7 +1038,7 @@ def write_case(name, traffic, stimulus, result):
     return meta
 
 
-LIMITS = {"stim": 16384, "jets": 4096, "vtx": 512, "ahb": 256, "events": 512}
+LIMITS = {"stim": 16384, "jets": 4096, "vtx": 2048, "ahb": 256, "events": 2048}
 
 
 def main(argv=None):

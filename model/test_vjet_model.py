@@ -162,9 +162,9 @@ class OutsideContract(unittest.TestCase):
         self.assertEqual(result.fixed_counters, (True, False, True, True, False))
 
     def test_idle_recovery(self):
-        result = model.run(self.five_frames(gap=999), outside=True)
+        result = model.run(self.five_frames(gap=1049), outside=True)
         self.assertEqual([event.guaranteed for event in result.events], [False] * 11)
-        result = model.run(self.five_frames(gap=1000), outside=True)
+        result = model.run(self.five_frames(gap=1050), outside=True)
         self.assertEqual([event.guaranteed for event in result.events], [False] * 5 + [True] * 6)
 
     def test_event_before_a_close_pair(self):

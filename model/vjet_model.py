@@ -12,6 +12,7 @@ FRAME_SPACING = 150
 SKEW_MAX = 8
 QUIET_CYCLES = 9
 IDLE_RECOVERY_CYCLES = 1000
+IDLE_RECOVERY_CYCLES_PER_EVENT = 10
 RESET_IGNORE_CYCLES = 30
 R2_CAP = 8100
 
@@ -350,16 +351,25 @@ def check_contract(frames, outside=False):
     return aligned and not any(breaks), breaks
 
 
+# held-back events leave at a fixed rate after a burst, so the idle time grows with their count
+def recovery_cycles(events):
+    return IDLE_RECOVERY_CYCLES + IDLE_RECOVERY_CYCLES_PER_EVENT * events
+
+
 # after a break of the contract, events keep no guarantee until the inputs have been idle long enough
 def guaranteed_events(frames, breaks):
     guaranteed = []
     broken = False
+    unsettled = 0
     last_word = None
     for triple, breaking in zip(zip(*(frames[name] for name in STREAMS)), breaks):
         start = min(frame.first_cycle for frame in triple)
-        if broken and start - last_word - 1 >= IDLE_RECOVERY_CYCLES:
+        if broken and start - last_word - 1 >= recovery_cycles(unsettled):
             broken = False
+            unsettled = 0
         broken |= breaking
+        if broken:
+            unsettled += 1
         guaranteed.append(not broken)
         end = max(frame.last_cycle for frame in triple)
         last_word = end if last_word is None else max(last_word, end)

@@ -4,9 +4,9 @@ module vjet_tb;
 
   localparam int STIM_DEPTH = 16384;
   localparam int JET_DEPTH = 4096;
-  localparam int VTX_DEPTH = 512;
+  localparam int VTX_DEPTH = 2048;
   localparam int AHB_DEPTH = 256;
-  localparam int EVENT_DEPTH = 512;
+  localparam int EVENT_DEPTH = 2048;
   localparam int META_DEPTH = 12;
 
   localparam int VTX_BOUND = 120;
@@ -1617,9 +1617,9 @@ module vjet_tb;
     if ($value$plusargs("case=%s", case_name)) begin
       case_list = '{case_name};
     end else if (test_name == "misaligned") begin
-      case_list = '{"five_frames", case_name};
+      case_list = '{"five_frames", "long_burst", case_name};
     end else if (test_name == "overload") begin
-      case_list = '{case_name, "flood"};
+      case_list = '{case_name, "flood", "recovery"};
     end else begin
       case_list = '{case_name};
     end
