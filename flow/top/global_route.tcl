@@ -15,11 +15,13 @@ report_timing 7_groute_first $reports
 # on run P8 nine pins read up to 0.490 ns here, and one of them (wire7764/A) still read 0.459 ns after the
 # repair and the reroute of its nets, and 0.389 ns at sign-off. So repair and reroute again, on the new
 # routes, until no pin is within the margin of its limit, for at most four rounds.
+# Setup is repaired again in every round: on run P20 the second round's wire buffers on the merger's
+# tile-data select took setup from +5.4 to -188.6 ps (u_merger.remaining[3] to picked_data[15]).
 set slew_rounds 4
 for { set round 1 } { 1 } { incr round } {
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
   if { $round == 1 } {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
     free_delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
   }
