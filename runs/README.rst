@@ -47,6 +47,7 @@ P17        b804605   final        +15.2       0          +9.6 (FF)    0         
 T18        fb23d74   final        +7.5        0          +9.0 (FF)    0           0          8,015      closure_7.rst
 P18        5f81924   global rt.   -274.6      -138,972   -264.3 (FF)  0           not run    109,654    closure_7.rst
 P19        ac18818   ECO          +15.4       0          -7.0 (FF)    0           6          109,686    closure_8.rst
+T19        e582968   final        +6.5        0          +8.5 (FF)    0           0          8,351      closure_9.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -102,3 +103,8 @@ fix of design review C33 (``closure_8.rst``). Its row gives the ECO stage's
 figures on the route's extraction with the tiles' views and the route's
 markers, and its area. Its final stage failed on the hold patch's route
 (5 markers), so it has no final database.
+
+T19 and P20 are the build of the second mend (``closure_9.rst``), in one
+build folder, with the top's global route fixed once and run again from its
+tree database. Their figures are sign-off's. T19's sign-off fails only its
+slew limit (18 pins), which is listed in ``signoff/pending``.

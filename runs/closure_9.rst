@@ -1,0 +1,76 @@
+Second mend: one layout of both levels
+======================================
+
+The RTL changed again at 40b1d19: the counts of held-back events in the
+estimator, in each tile's vertex-time queue and in each tile's slot table are
+32 bits wide, so a long burst outside the input contract no longer wraps them.
+This record covers the layout of that RTL at both levels, tile T19 and top
+P20, from one build folder emptied of nothing but rebuilt by content from
+synthesis on.
+
+Tile floorplan
+--------------
+
+The mended netlist synthesized to 6,639 um2 (37,715 cells), 277 um2 more than
+T18's, and filled the RTL-freeze core of 134.62 by 88.29 um to 63.3% at the
+floorplan, over the floorplan check's 60% +- 3. A variant of the counts with
+one adder of a signed step gave the same area (6,641 um2), so the growth is
+the 208 extra flops and their logic, not the form of the adders. The die
+stays 138.94 by 92.61 um, since the top is built around it, and the core's
+margin is half a grid step (1.08 um) instead of a whole one (e582968). The
+core is 136.78 by 90.45 um, and the floorplan reads 60.8%.
+
+Tile T19
+--------
+
+=====================  ======  =============================================
+tile stage             min     result
+=====================  ======  =============================================
+placement              8.2     setup +39.4 ps, hold -22.4 ps, 62.0%
+tree                   9.4
+global route           17.7    setup +10.1 ps, hold +13.9 ps after repair
+route                  31.6    0 markers
+ECO                    8.8     extracted: setup -6.2 ps before the LVT
+                               swaps, +15.7 ps after recovery; hold +13.0
+                               ps at FF; LVT 40.2% to 11.0%
+final                  4.6     setup +15.7 ps, hold +13.0 ps, 0 markers
+=====================  ======  =============================================
+
+Sign-off of T19 (``signoff run signoff/vjet_tile.toml -j 4 --record``)
+passed 27 checks and failed one, ``electrical``: 18 pins over the 0.32 ns
+slew limit at SS, 9 at TT and 8 at FF, the same in both modes. Its timing
+passes: setup +6.5 ps at SS and hold +8.5 ps at FF. ``scan_en`` and
+``test_mode`` are timed in ``shift`` and pass.
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst place2506/A 0.4026 ns (at most 0.32),
+        u_write_buffer.g_entry[37].value[5]$_DFF_P_/D 0.3982 ns (at most 0.32)
+
+The nets are long write-buffer data and enable nets and one scan net:
+``u_write_buffer.odd_word[5]`` (an OA21x2 driving ten entries, 0.4026 ns),
+the net of ``place2280/A`` and entries' ``value[24]`` (0.3562 ns), the scan
+net into ``g_entry[53].value[37]/SI`` (0.3575 ns), and two nets just over the
+limit. The flow saw them too. Global route's ``repair_design`` found 43 slew
+violations and fixed them, but the setup and hold repairs that follow it (345
+hold buffers) and the incremental route left 18 pins over the limit, and the
+tile's flow, unlike the top's, has no slew repair after its timing repair.
+The ECO stage's LVT swaps took the worst pin from 0.4490 to 0.4026 ns, and
+its report lists the 18 violators before and after recovery; no stage fails
+on them.
+
+A patch on the routed database (``flow/tile/slew_patch.tcl``, outside the
+make flow) puts a BUFx6f at the driver of each net with a pin within 20 ps of
+the limit: 24 nets. In a scratch folder on T19's ECO database it took up
+1,222 nets (the patched ones and every signal net of a cell within 1 um of a
+new one), stopped once on DRT-1231 at the SE pin of
+``u_write_buffer.g_entry[65].value[30]``, and routed clean in a third session
+with that pin's net taken up. The final stage on it read no slew, load or
+fanout violation, setup +12.2 ps and hold +14.3 ps. Its timing views,
+though, differ from T19's in 278 pins, by up to 48.9 ps (``scan_out[21]``,
+``cfg_data[3]``, ``scan_in[19]`` at FF), because some patched nets lie on
+port paths and the reroute moved others. The top P20 was already routed on
+T19's views, and a top built on other views starts again at synthesis, so
+the patch is left for the next build of both levels. The miss is listed in
+``signoff/pending``; a second sign-off run of T19 with that row gives the
+tile's verdict.
