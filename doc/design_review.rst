@@ -7,8 +7,9 @@ from a second reading of the plan. W1 to W3 were found during the design work,
 and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
-C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, and C33
-to C35 in the mended design's top runs P18 and P19. Each row gives
+C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, C33
+to C35 in the mended design's top runs P18 and P19, and C36 to C38 in the second mend's runs T19 and P20.
+Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
 unless another run is named.
@@ -527,3 +528,36 @@ unless another run is named.
        at the same slack. Not yet routed; the top is not signed off
        (``signoff/pending``).
      - run P19's route and final stage (``runs/closure_8.rst``)
+   * - C36
+     - The second mend's netlist (held-back counts of 32 bits) filled the
+       tile's RTL-freeze core to 63.3% at the floorplan, over the floorplan
+       check's 60% +- 3, and the locked die area leaves no room for a die
+       at 60%.
+     - medium
+     - The die stays as frozen, since the top is built around it, and the
+       core's margin is half a grid step (1.08 um), so the core grows to
+       136.78 by 90.45 um and reads 60.8%.
+     - run T19 (``runs/closure_9.rst``)
+   * - C37
+     - The top's global route repaired setup only in its first slew round.
+       In run P20 the second round's wire buffers on the merger's tile-data
+       select took setup from +5.4 to -188.6 ps
+       (``u_merger.remaining[3]`` to ``picked_data[15]``), and the route
+       began on that database.
+     - high
+     - Every slew round repairs setup after its slew repair; hold is still
+       repaired in the first round only. P20's global route then ended at
+       +5.4 ps of setup and +11.6 ps of hold.
+     - run P20 (``runs/closure_9.rst``)
+   * - C38
+     - The tile's global route repairs slew before its setup and hold
+       repairs and never after them, so run T19 kept 18 pins over the slew
+       limit at SS (worst 0.4026 ns on ``u_write_buffer.odd_word[5]``) to
+       sign-off, and no stage failed on them.
+     - high
+     - Open (``signoff/pending``). A patch on the routed database
+       (``flow/tile/slew_patch.tcl``) clears them in a scratch run but moves
+       the tile's views by up to 49 ps, so it waits for the next build of
+       both levels, as does a slew round after the timing repairs in the
+       tile's global route.
+     - run T19 (``runs/closure_9.rst``)

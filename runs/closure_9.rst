@@ -74,3 +74,72 @@ T19's views, and a top built on other views starts again at synthesis, so
 the patch is left for the next build of both levels. The miss is listed in
 ``signoff/pending``; a second sign-off run of T19 with that row gives the
 tile's verdict.
+
+Top P20: global route
+---------------------
+
+The top's stages up to the tree ran on T19's views. The first global route
+read -40.8 ps of setup before repair and +5.4 ps after the first round's
+setup repair, but the flow's slew loop then ran three more rounds of
+``repair_design`` and rerouting, and the second round's 22 wire buffers in 8
+nets left setup at -188.6 ps (TNS -433.8 ps):
+
+.. code-block:: text
+
+   -188.6  u_merger.remaining[3]$_SDFFE_PP1P_/QN  u_merger.picked_data[15]$_DFF_P_/D
+   -140.8  u_merger.remaining[3]$_SDFFE_PP1P_/QN  u_merger.picked_data[36]$_DFF_P_/D
+   -104.4  u_merger.remaining[3]$_SDFFE_PP1P_/QN  u_merger.picked_data[34]$_DFF_P_/D
+
+The worst path runs from the merger's rank register through the tile-data
+select and four wire buffers in a row (``wire17017`` to ``wire17015``,
+``wire7034``), about 1,015 ps of data path. The route had started on that
+database; it was stopped. Every slew round now repairs setup after its slew
+repair (f3ddd5f, design review C37), and the global-route stage ran again
+from the tree database: setup +5.4 ps at SS and hold +11.6 ps at FF after
+four rounds, the worst path into ``u_vertex.u_peak.quarter_value[86]``.
+
+Top P20: route, ECO and final stage
+-----------------------------------
+
+=====================  ======  =============================================
+top stage              min     result
+=====================  ======  =============================================
+global route           14.2    setup +5.4 ps, hold +11.6 ps at FF
+route                  53.9    0 markers, at twelve threads
+ECO                    5.0     extracted: setup -1.4 ps, hold -8.4 ps;
+                               after recovery setup +15.1 ps, hold -7.4 ps;
+                               LVT 22.84% to 8.37%, TT leakage of the top's
+                               cells 0.0204 to 0.0107 mW
+=====================  ======  =============================================
+
+With the tile-edge strips of design review C35, the route had no marker at
+any tile's edge, or anywhere else.
+
+Round 0 of the final stage's hold closure read flat timing of the whole chip:
+
+==============  ============  ==========
+session         setup, ps     hold, ps
+==============  ============  ==========
+func, FF        +276.8        -19.0
+func, TT        +188.6        +22.4
+func, SS        +11.2         +34.1
+shift, FF       +544.9        -19.0
+shift, TT       +373.5        +22.4
+shift, SS       +67.4         +34.1
+==============  ============  ==========
+
+The hold misses are 56 pins of the merger's head registers behind tiles 6
+and 7 (``head_data[270]`` to ``[359]``, two ``head_valid`` bits), worst
+``u_merger.head_data[345]`` at -19.0 ps; the tiles' views read them with a
+few ps in hand. The patch put 59 delay cells (HB1 and HB2), 3 of them for the
+views' margin, and no LVT swap, and took up 1,120 nets. Its route read 887
+markers after the first iteration and 149 after the second.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone with an empty HOME passed at d270cf4 in
+3,815 s, beside the tile's layout and the top's placement; its top placement
+took 2,420 s. The commits after it change the top's global-route script, add
+the tile's slew patch outside the make flow, and change records and
+``signoff/pending``; CI runs none of those scripts.

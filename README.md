@@ -16,31 +16,29 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-The design at the head of `main` is **not signed off at the top**. Its RTL
-was mended so that every frame gives one `vtx_` word and one jet frame in
-event order, also outside the input contract (specification, Storage and
-loss), and its sign-off now times `scan_en` and `test_mode` in `shift` at both
-levels. One clean `make -j2 signoff` of it built the tile T18 and the top P18
-(record `runs/closure_7.rst`); P18 stopped in global route, and P19 is its
-top built again from P18's tree with the global-route fix of design review
-C33 (record `runs/closure_8.rst`):
+The design at the head of `main` is **not signed off**. Its RTL was mended
+twice so that every frame gives one `vtx_` word and one jet frame, in event
+order, after any burst outside the input contract, and so that results are
+exact again after the idle time that the specification gives (Storage and
+loss). One build of it, tile T19 and top P20, is recorded in
+`runs/closure_9.rst`:
 
 | level | run, commit | verdict |
 |---|---|---|
-| vjet_tile | T18, tile stages at 437b633, sign-off at fb23d74 | SIGNOFF PASS, 28 checks (`record` not applicable under `--record`); setup +7.5 ps at SS, hold +9.0 ps at FF, 14.39 mW, 39,220 cells placed; with `--release` at 4c7d301, SIGNOFF PASS, 29 checks (`runs/tile_release_6.txt`); the tile's sign-off in the first `make -j2 signoff` of P19 (at 1362d8c) gave SIGNOFF PASS again, 28 checks |
-| vjet_top | P18 on T18, 5f81924 | stopped in global route: setup -274.6 ps and hold -264.3 ps at FF, because the global router took M7 for blocked over the tiles and routed three clock trunk nets round the tile rows |
-| vjet_top | P19 on T18, stages to ECO with the scripts of c32d7bd, final stage at ac18818 | not signed off: global route setup -2.2 ps and hold -5.5 ps at FF after repair; the route left 6 markers at tile 4's east edge; the ECO stage read setup +15.4 ps and hold -7.0 ps on the route's extraction; the final stage's hold patch routed two of the three marker nets clean and failed on 5 markers of `net5522` against tile 4's pin `tjet_data[215]`, so the top's sign-off and the own checks did not run |
+| vjet_tile | T19, tile stages at e582968, sign-off at 41ef81e | SIGNOFF OPEN: 27 checks pass, and `electrical` fails on 18 pins over the 0.32 ns slew limit at SS (worst 0.4026 ns on the write buffer's `odd_word[5]`), which `signoff/pending` lists; setup +6.5 ps at SS, hold +8.5 ps at FF, 15.35 mW, 41,578 cells placed (`runs/tile_signoff_13.txt`) |
+| vjet_top | P20 on T19, stages to ECO at f3ddd5f | not signed off yet: the route left no marker; the ECO stage read setup +15.1 ps and hold -7.4 ps at FF; the final stage's first hold-patch round (59 delay cells for flat hold at FF of -19.0 ps on the merger's head registers behind tiles 6 and 7) is being routed again after the router found a pin without access |
 
-The fix that design review C35 records (no M7 in the top's global routes
-within 0.6 um of the tiles' east and west edges, commit 01005ef) has been
-judged at global route only; the top's stages from global route on run again
-with it.
+The tile's slew miss comes from its global route, which repairs slew before
+its setup and hold repairs and never after them (design review C38). A patch
+on the routed tile (`flow/tile/slew_patch.tcl`, outside the make flow, at
+8e370fa) clears it in a scratch run, but it moves the tile's timing views by
+up to 49 ps, and the top had been built on T19's views, so the patch waits
+for the next build of both levels. While the tile's run is open, the top's
+`levels` check cannot pass.
 
-The top's miss is listed in `signoff/pending`. The own checks have not run on
-the mended design. Flat timing of the whole chip, read by the final stage's
-first round on P19's ECO database, misses setup by 11.3 ps at SS in `func`
-(a broadcast register into tile 7), which that round's patch takes to LVT
-cells; no round after the patch has been timed.
+The mended design's earlier builds are recorded in `runs/closure_7.rst` (T18,
+P18) and `runs/closure_8.rst` (P19); their tops never reached a final
+database.
 
 Release 1.2 (commit b804605) is the last design signed off at both levels,
 and every one of the project's own checks passed on it, but it carries the
@@ -159,9 +157,9 @@ The flat rows are the whole chip's own check, beside each level's own.
 ## Own checks
 
 The project's own checks (`make checks`, `make check-cases`,
-`flow/check_floorplan.py`) have not run on the mended design, whose top was
-stopped in global route. They ran in `make signoff` on release 1.2's T16 and
-P16 and all passed:
+`flow/check_floorplan.py`) have not run on the second mend's build T19 and
+P20, whose top has no final database yet. They ran in `make signoff` on
+release 1.2's T16 and P16 and all passed:
 the scan shift simulation passes through all 25 tile chains and all 210 top
 chains, the four-state simulation passes, the Vt mix passes at both levels,
 the floorplan check passes at both levels, and flat timing of the whole chip
@@ -200,8 +198,10 @@ routing, so the spread comes from the machine's load. With the ECO step
 and in 39.0 minutes (2338 s) at 44f194a beside release 1.2's release runs and
 second build, its top placement taking 24.5 minutes. Without the ECO step it
 passed at 5f81924 in a clean clone with an empty HOME in 57.7 minutes
-(3,462 s), beside the mended design's clean build (`runs/closure_7.rst`), and at 1362d8c in
-52.1 minutes (3,124 s), beside the top's route of run P19 (`runs/closure_8.rst`).
+(3,462 s), beside the mended design's clean build (`runs/closure_7.rst`), at 1362d8c in
+52.1 minutes (3,124 s), beside the top's route of run P19 (`runs/closure_8.rst`),
+and at d270cf4 in 63.6 minutes (3,815 s), beside the tile's layout and the
+top's placement of the second mend's build (`runs/closure_9.rst`).
 `make` builds the tile, `make gds-top` the top, and every stage is
 redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
@@ -237,12 +237,15 @@ from another place.
 ## RTL freeze
 
 The RTL was frozen at commit 6cf194f, and the closure runs of releases 1.0 to
-1.2 called for no RTL change. It changed once since, at 3720678, to keep one
-output per event outside the input contract (`runs/closure_7.rst`). The
-tile's die at 60% utilization of the frozen netlist is 138.94 by 92.61 um
-(12,867 um2), its core 134.62 by 88.29 um, and the tile's floorplan keeps
-that outline: the mended netlist (35,380 cells synthesized, 735 more) fills
-it to 60.8% in the flow's count.
+1.2 called for no RTL change. It changed twice since: at 3720678, to keep one
+output per event outside the input contract (`runs/closure_7.rst`), and at
+40b1d19, where the counts of held-back events became 32 bits wide so that no
+burst wraps them (`runs/closure_9.rst`). The tile's die at 60% utilization
+of the frozen netlist is 138.94 by 92.61 um (12,867 um2), and the tile keeps
+that die. The second mend's netlist (37,715 cells synthesized, 3,070 more
+than the frozen one) would fill the frozen core of 134.62 by 88.29 um to
+63.3%, so the core's margin is 1.08 um instead of 2.16 and the core is
+136.78 by 90.45 um, which it fills to 60.8% (design review C36).
 
 ## Release
 
