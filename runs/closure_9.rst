@@ -133,7 +133,10 @@ and 7 (``head_data[270]`` to ``[359]``, two ``head_valid`` bits), worst
 ``u_merger.head_data[345]`` at -19.0 ps; the tiles' views read them with a
 few ps in hand. The patch put 59 delay cells (HB1 and HB2), 3 of them for the
 views' margin, and no LVT swap, and took up 1,120 nets. Its route read 887
-markers after the first iteration and 149 after the second.
+markers after the first iteration and 149 after the second, and stopped in
+the third on DRT-1231 at the SE pin of
+``u_vertex.u_histogram.counts[179]`` (net ``net639``). The stage's fresh
+session then took up that net and routed again from the patch's database.
 
 CI
 --
