@@ -146,3 +146,39 @@ CI
 took 2,420 s. The commits after it change the top's global-route script, add
 the tile's slew patch outside the make flow, and change records and
 ``signoff/pending``; CI runs none of those scripts.
+
+The fresh session took up ``net639`` and routed clean: 907 markers after its
+first iteration, 108 after the second and none after the third (40
+minutes). Round 1 then read flat timing in ``func``:
+
+==============  ============  ==========
+session         setup, ps     hold, ps
+==============  ============  ==========
+func, FF        +276.7        +1.9
+func, TT        +188.6        +22.3
+func, SS        +11.2         +33.9
+==============  ============  ==========
+
+Two pins are still inside the patch's flat margin of 4 ps
+(``u_merger.head_data[308]`` at +1.9 ps and ``head_data[295]`` at +3.9 ps),
+so round 1 patches them and routes again before a last round times the
+result. The session was stopped there, with round 1's shift sessions still
+running: P20 has no final database, and the top's sign-off, the own checks,
+the release runs and the hand-off did not run on it.
+
+Open
+----
+
+- The tile's slew miss (C38): wire the patch into the tile's flow, or add a
+  slew round after the timing repairs of the tile's global route, and
+  rebuild both levels, since the tile's views move.
+- P20's final stage from the ECO database: about 40 minutes a patch route
+  over the whole die (once more when the router finds a pin without
+  access), so a round of the hold closure takes 50 to 90 minutes.
+- The ECO stage's recovery and the tile's final stage report the tile's 18
+  slew violators and do not fail on them.
+- Bench: the recovery rule is measured over the shapes listed in the
+  specification's commit, not proven. The old RTL's failure in
+  ``long_burst`` shows only as missing outputs, because the 12 null frames
+  pair with the burst's free lines. The ``recovery`` case passes with about
+  2,600 cycles in hand and does not probe how tight the rule is.

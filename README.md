@@ -26,7 +26,7 @@ loss). One build of it, tile T19 and top P20, is recorded in
 | level | run, commit | verdict |
 |---|---|---|
 | vjet_tile | T19, tile stages at e582968, sign-off at 41ef81e | SIGNOFF OPEN: 27 checks pass, and `electrical` fails on 18 pins over the 0.32 ns slew limit at SS (worst 0.4026 ns on the write buffer's `odd_word[5]`), which `signoff/pending` lists; setup +6.5 ps at SS, hold +8.5 ps at FF, 15.35 mW, 41,578 cells placed (`runs/tile_signoff_13.txt`) |
-| vjet_top | P20 on T19, stages to ECO at f3ddd5f | not signed off yet: the route left no marker; the ECO stage read setup +15.1 ps and hold -7.4 ps at FF; the final stage's first hold-patch round (59 delay cells for flat hold at FF of -19.0 ps on the merger's head registers behind tiles 6 and 7) is being routed again after the router found a pin without access |
+| vjet_top | P20 on T19, stages to ECO at f3ddd5f | not signed off, no final database: the route left no marker; the ECO stage read setup +15.1 ps and hold -7.4 ps at FF; the final stage's first hold-patch round (59 delay cells for flat hold at FF of -19.0 ps on the merger's head registers behind tiles 6 and 7) routed clean, and its second round read flat hold at FF of +1.9 ps and setup at SS of +11.2 ps in `func`, with two pins inside the patch's 4 ps margin, when the session was stopped |
 
 The tile's slew miss comes from its global route, which repairs slew before
 its setup and hold repairs and never after them (design review C38). A patch
