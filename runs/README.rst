@@ -48,6 +48,7 @@ T18        fb23d74   final        +7.5        0          +9.0 (FF)    0         
 P18        5f81924   global rt.   -274.6      -138,972   -264.3 (FF)  0           not run    109,654    closure_7.rst
 P19        ac18818   ECO          +15.4       0          -7.0 (FF)    0           6          109,686    closure_8.rst
 T19        e582968   final        +6.5        0          +8.5 (FF)    0           0          8,351      closure_9.rst
+P20        f3ddd5f   ECO          +15.1       0          -7.4 (FF)    0           0          109,728    closure_9.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -106,5 +107,7 @@ markers, and its area. Its final stage failed on the hold patch's route
 
 T19 and P20 are the build of the second mend (``closure_9.rst``), in one
 build folder, with the top's global route fixed once and run again from its
-tree database. Their figures are sign-off's. T19's sign-off fails only its
-slew limit (18 pins), which is listed in ``signoff/pending``.
+tree database. T19's figures are sign-off's; its sign-off fails only its
+slew limit (18 pins), which is listed in ``signoff/pending``. P20's row gives
+the ECO stage's figures on the route's extraction with the tiles' views, as
+for P19: its final stage was stopped in its second hold-closure round.
