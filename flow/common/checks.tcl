@@ -60,3 +60,24 @@ proc check_constraints {} {
 proc check_legal {} {
   check_placement -verbose
 }
+
+# Slew and load repair as the last cell change of a stage
+# A stage's setup and hold repairs insert and resize cells after its first repair_design, and each can leave
+# a pin over its slew or load limit that no later step sees (run T19: 345 hold buffers at the tile's global
+# route left 18 pins over the slew limit at SS, and sign-off was the first to fail on them). So every stage that
+# repairs timing repairs slew and load again last, legalizes, and reports the pins still over a slew or load limit.
+# Returns that count; the caller decides whether it stops the stage.
+proc repair_electrical_last {args} {
+  repair_design {*}$args
+  detailed_placement
+  return [electrical_violators]
+}
+
+# pins over their slew or capacitance limit at any corner, on the parasitics estimated last
+# (sta::max_fanout_violation_count crashed in CheckFanouts::check on the tile, so fanout is left to the reports)
+proc electrical_violators {} {
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  puts "electrical check: $slew slew and $load capacitance violations"
+  return [expr {$slew + $load}]
+}

@@ -19,6 +19,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 85
 detailed_placement
+estimate_parasitics -placement
+repair_electrical_last
 check_legal
 global_connect
 check_supplies

@@ -30,10 +30,15 @@ foreach corner {slow fast} {
 write_sdc -no_timestamp $build/final.sdc
 report_timing 9_final $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final.electrical.rpt
+# After the global route's last slew repair, the ECO stage only swaps masters: it takes the drivers of pins
+# over their slew limit to LVT, and its recovery keeps every pin within its limits. Pins that extraction still
+# reads over a limit are counted here and left to sign-off, which fails on them.
+set electrical [electrical_violators]
 
 # routing and area
 set stream [open $reports/9_final.rpt a]
 puts $stream "routing violations [drt_markers $reports/8_route_drc.rpt]"
+puts $stream "pins over a slew or capacitance limit $electrical"
 close $stream
 report_design_area > $reports/9_final.area.rpt
 save_picture $reports/9_final.png

@@ -21,6 +21,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -max_utilization 85
 detailed_placement
+estimate_parasitics -placement
+repair_electrical_last
 optimize_mirroring
 global_connect
 check_legal

@@ -4,14 +4,15 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
 
-# Hold and setup repair at global route leave a few long nets over the slew limit (run T19: 18 pins, worst
-# 402.6 ps at SS on the write buffer's odd_word[5], which an OA21x2 drives to ten entries). Each net with a
-# pin within the margin of the limit gets a strong buffer at its driver. Extraction drops the router's
-# patches, so the nets are found in one session (SLEW_STEP=find) and patched on the routed database in a
-# second (apply). If the router stops on a pin without access, the second exits with status 3 and a third
-# (reroute, with SLEW_LOG naming the second's log) takes up those nets too. The patch is not part of the
-# make flow: it reads TILE_BUILD/8_eco.odb and writes TILE_BUILD/8_slew.odb, which the final stage would read
-# in place of the ECO stage's database.
+# A patch for pins over the slew limit on a routed tile, kept outside the make flow and CI: the global route's
+# slew rounds now repair slew last, so the flow does not need it. It was written for run T19, whose global route
+# repaired slew before its timing repairs and left 18 pins over the limit (worst 402.6 ps at SS on the write
+# buffer's odd_word[5], which an OA21x2 drives to ten entries). Each net with a pin within the margin of the
+# limit gets a strong buffer at its driver. Extraction drops the router's patches, so the nets are found in one
+# session (SLEW_STEP=find) and patched on the routed database in a second (apply). If the router stops on a pin
+# without access, the second exits with status 3 and a third (reroute, with SLEW_LOG naming the second's log)
+# takes up those nets too. It reads TILE_BUILD/8_eco.odb and writes TILE_BUILD/8_slew.odb, and runs as written
+# at commit 8e370fa.
 set slew_limit 320
 set slew_margin 20
 set patch_cell BUFx6f_ASAP7_75t_L

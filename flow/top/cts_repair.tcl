@@ -14,6 +14,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
+estimate_parasitics -placement
+repair_electrical_last
 global_connect
 check_legal
 check_supplies

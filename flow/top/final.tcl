@@ -32,4 +32,7 @@ read_sdc $::env(TOP_SDC)
 uplevel #0 $parasitics
 
 report_timing final $reports
+# The hold patch's delay cells come after the global route's last slew repair. Pins that extraction reads over
+# a slew or capacitance limit are counted here and left to sign-off, which fails on them.
+electrical_violators
 save_picture $reports/final.png

@@ -35,6 +35,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -max_utilization 85
 detailed_placement
+estimate_parasitics -placement
+repair_electrical_last -max_wire_length $max_wire_length
 # No mirroring at the top: after repair in the same session, optimize_mirroring gave two runs on one
 # database, identical up to that command, different layouts (HPWL 296,425.1 and 296,424.8 um).
 global_connect
