@@ -8,7 +8,7 @@ set recover_script [file normalize [info script]]
 # its order are untouched. Synchronizer stages are kept by default, since an RVT flop resolves more slowly.
 # The port budgets count from a reference register's clock pin, which moves with the load on its clock
 # branch, so the cells on that branch's nets stay too.
-proc leakage_candidates {keep references} {
+proc leakage_candidates {keep references {tight {}}} {
   set db [ord::get_db]
   set anchored [dict create]
   foreach pin $references {
@@ -17,7 +17,7 @@ proc leakage_candidates {keep references} {
     }
   }
   set candidates [dict create]
-  set left [dict create clock 0 reference 0 dont_touch 0 kept 0 no_twin 0]
+  set left [dict create clock 0 reference 0 dont_touch 0 kept 0 no_twin 0 slew 0]
   foreach inst [sta::network_leaf_instances] {
     set name [get_full_name $inst]
     set cell [get_property $inst ref_name]
@@ -49,6 +49,10 @@ proc leakage_candidates {keep references} {
     }
     if {[dict exists $anchored $name]} {
       dict incr left reference
+      continue
+    }
+    if {[dict exists $tight $name]} {
+      dict incr left slew
       continue
     }
     if {$twin eq "NULL" || [get_lib_cells -quiet ${base}_ASAP7_75t_R] eq ""
@@ -170,8 +174,39 @@ proc reference_pins {scratch} {
   return $pins
 }
 
-# pins over their slew or capacitance limit
-proc electrical_violators {} {
+# the drivers of nets with a pin within guard ps of its slew limit, by name
+# An RVT twin drives its net more weakly. The batch check below refuses only new violators, so on run T20 it
+# let a scan flop that already drove its net 0.1 ps over the limit take its twin, and extraction then read
+# 393.5 ps against 320 (u_write_buffer.write_pointer[81], driving three gates and a scan input 50 um away).
+# The timer's own report against the tighter limit names the pins; the library's limit is set back after it.
+proc slew_tight_drivers {limit guard} {
+  set_max_transition [expr {$limit - $guard}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slew guard: pin $name of the slew report not found"
+    }
+    # a top-level port's pin has no net here and stands for itself
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      dict set drivers [get_full_name [$pin instance]] 1
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  return $drivers
+}
+
+# pins over their slew or capacitance limit, by name (flow/common/checks.tcl's electrical_violators counts them)
+proc electrical_violator_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
   set text [sta::redirect_string_end]
@@ -221,7 +256,7 @@ proc timing_figures {} {
   dict create setup [sta::time_sta_ui [sta::worst_slack_scene slow max]] \
     tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]] \
     hold [sta::time_sta_ui [sta::worst_slack_scene fast min]] \
-    electrical [llength [electrical_violators]]
+    electrical [llength [electrical_violator_pins]]
 }
 
 # LVT to RVT swaps that keep every corner's margins, with a report of the Vt mix, leakage and timing
@@ -233,7 +268,7 @@ proc timing_figures {} {
 # reach an endpoint below its floor, or a new electrical violation, go back to LVT and are not tried again.
 # A batch that needed more than 5% of its cells reverted halves the next batch, and one that needed fewer
 # doubles it.
-proc recover_leakage {setup_margin hold_margin report {views {}} {keep {*_sync.stage*}}} {
+proc recover_leakage {setup_margin hold_margin report {views {}} {keep {*_sync.stage*}} {slew_limit 320} {slew_guard 32}} {
   set started [clock seconds]
   file mkdir [file dirname $report]
   set scratch [file rootname $report].odb
@@ -242,9 +277,10 @@ proc recover_leakage {setup_margin hold_margin report {views {}} {keep {*_sync.s
   set timing_before [timing_figures]
   set margins [list max $setup_margin min $hold_margin]
   set floors [recovery_floors $margins]
-  set electrical [electrical_violators]
+  set electrical [electrical_violator_pins]
 
-  lassign [leakage_candidates $keep [reference_pins [file rootname $report].sdc]] pending left
+  set tight [slew_tight_drivers $slew_limit $slew_guard]
+  lassign [leakage_candidates $keep [reference_pins [file rootname $report].sdc] $tight] pending left
   set tried [dict size $pending]
   set swapped 0
   set refused 0
@@ -279,7 +315,7 @@ proc recover_leakage {setup_margin hold_margin report {views {}} {keep {*_sync.s
     set reverted 0
     while {1} {
       set misses [recovery_misses $margins $floors]
-      set violators [lmap pin [electrical_violators] {if {$pin in $electrical} continue; set pin}]
+      set violators [lmap pin [electrical_violator_pins] {if {$pin in $electrical} continue; set pin}]
       if {![llength $misses] && ![llength $violators]} break
       if {![dict size $batch]} {
         error "recover: [llength $misses] endpoints below their floors and [llength $violators] new electrical violations with the batch reverted"
@@ -338,8 +374,8 @@ proc recover_leakage {setup_margin hold_margin report {views {}} {keep {*_sync.s
   puts $stream [format "LVT to RVT recovery with a setup margin of %s ps and a hold margin of %s ps" $setup_margin $hold_margin]
   puts $stream [format "LVT cells tried %d, swapped %d, reverted %d, at or below the setup margin %d, in %d batches, %d s" \
     $tried $swapped $refused [expr {$tried - $swapped - $refused}] $batches $seconds]
-  puts $stream [format "LVT cells left alone: clock network %d, beside a port reference register's clock %d, dont_touch %d, kept %d, without twin %d" \
-    [dict get $left clock] [dict get $left reference] [dict get $left dont_touch] [dict get $left kept] [dict get $left no_twin]]
+  puts $stream [format "LVT cells left alone: clock network %d, beside a port reference register's clock %d, dont_touch %d, kept %d, without twin %d, driving a net within %s ps of the slew limit %d" \
+    [dict get $left clock] [dict get $left reference] [dict get $left dont_touch] [dict get $left kept] [dict get $left no_twin] $slew_guard [dict get $left slew]]
   puts $stream ""
   puts $stream [format "%-28s %12s %12s" "" before after]
   set total_before [expr {[dict get $typical_before L] + [dict get $typical_before R] + [dict get $typical_before SL]}]
@@ -421,7 +457,7 @@ proc speed_up_paths {setup_margin hold_floor report} {
         dict set cells [get_full_name $inst] 1
       }
     }
-    foreach name [electrical_violators] {
+    foreach name [electrical_violator_pins] {
       set pin [sta::find_pin $name]
       if {$pin eq "NULL"} continue
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
@@ -457,8 +493,8 @@ proc speed_up_paths {setup_margin hold_floor report} {
     }
     lappend swapped {*}$round_swaps
     puts $stream [format "round %d: %d cells to LVT, setup at slow %.1f ps, hold at fast %.1f ps, %d electrical violators" \
-      $round [llength $round_swaps] $setup $hold [llength [electrical_violators]]]
-    if {![llength $round_swaps] || ($setup >= $setup_margin && ![llength [electrical_violators]])} break
+      $round [llength $round_swaps] $setup $hold [llength [electrical_violator_pins]]]
+    if {![llength $round_swaps] || ($setup >= $setup_margin && ![llength [electrical_violator_pins]])} break
   }
   close $stream
   return [llength $swapped]

@@ -5,7 +5,7 @@ source flow/common/backend.tcl
 source flow/common/eco.tcl
 
 read_timing_views $vts $macros
-read_db $build/8_eco.odb
+read_db $build/8_slew.odb
 source $platform/setRC.tcl
 
 # fill every row, taps kept, with each Vt's filler for the rows of its implant
@@ -30,14 +30,14 @@ foreach corner {slow fast} {
 write_sdc -no_timestamp $build/final.sdc
 report_timing 9_final $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final.electrical.rpt
-# After the global route's last slew repair, the ECO stage only swaps masters: it takes the drivers of pins
-# over their slew limit to LVT, and its recovery keeps every pin within its limits. Pins that extraction still
-# reads over a limit are counted here and left to sign-off, which fails on them.
+# The slew stage buffered every net within 20 ps of the slew limit on the extraction of the ECO stage's
+# database. Pins that this extraction still reads over a limit are counted here and left to sign-off, which
+# fails on them.
 set electrical [electrical_violators]
 
 # routing and area
 set stream [open $reports/9_final.rpt a]
-puts $stream "routing violations [drt_markers $reports/8_route_drc.rpt]"
+puts $stream "routing violations [drt_markers $reports/8_slew_drc.rpt]"
 puts $stream "pins over a slew or capacitance limit $electrical"
 close $stream
 report_design_area > $reports/9_final.area.rpt

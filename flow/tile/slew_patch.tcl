@@ -4,15 +4,15 @@ source flow/common/checks.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
 
-# A patch for pins over the slew limit on a routed tile, kept outside the make flow and CI: the global route's
-# slew rounds now repair slew last, so the flow does not need it. It was written for run T19, whose global route
-# repaired slew before its timing repairs and left 18 pins over the limit (worst 402.6 ps at SS on the write
-# buffer's odd_word[5], which an OA21x2 drives to ten entries). Each net with a pin within the margin of the
-# limit gets a strong buffer at its driver. Extraction drops the router's patches, so the nets are found in one
-# session (SLEW_STEP=find) and patched on the routed database in a second (apply). If the router stops on a pin
-# without access, the second exits with status 3 and a third (reroute, with SLEW_LOG naming the second's log)
-# takes up those nets too. It reads TILE_BUILD/8_eco.odb and writes TILE_BUILD/8_slew.odb, and runs as written
-# at commit 8e370fa.
+# Slew repair on the routed tile, the tile's slew stage (flow/tile/slew.sh runs its steps).
+# The global route repairs slew last on its estimated parasitics, but extraction of the routed tile can still
+# read a long net over the limit: on run T20 the ECO stage read 7 pins over it before its swaps (the worst
+# 359.8 ps, against no pin within 10% of the limit at global route). The ECO stage only swaps Vt, so each net
+# with a pin within the margin of the limit gets a strong buffer at its driver here. Extraction drops the
+# router's patches, so the nets are found in one session (SLEW_STEP=find) and patched on the routed database
+# in a second (apply). If the router stops on a pin without access, the second exits with status 3 and a third
+# (reroute, with SLEW_LOG naming the second's log) takes up those nets too. It reads TILE_BUILD/8_eco.odb and
+# writes TILE_BUILD/8_slew.odb.
 set slew_limit 320
 set slew_margin 20
 set patch_cell BUFx6f_ASAP7_75t_L

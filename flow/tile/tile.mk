@@ -17,7 +17,7 @@ TILE_OPENROAD := openroad -exit -no_init -threads 6
 TILE_ROUTE_OPENROAD := openroad -exit -no_init -threads 12
 TILE_BACKEND := $(TILE_COMMON) flow/common/checks.tcl flow/common/floorplan.tcl flow/common/backend.tcl
 
-.PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile global-route-tile route-tile eco-tile final-tile views-tile early-tile clean-tile
+.PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile global-route-tile route-tile eco-tile slew-tile final-tile views-tile early-tile clean-tile
 
 tile: views-tile
 
@@ -87,9 +87,17 @@ TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(TI
 	$(TILE_PLATFORM)/lef/fakeram_256x64.lef
 TILE_GDS := $(foreach vt,L R,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-final-tile: eco-tile
+# slew repair on the extracted route, after the ECO stage's swaps: buffers on the nets within 20 ps of the limit
+slew-tile: eco-tile
+	@$(STAGE) --name slew-tile --stamp $(TILE_BUILD)/8_slew.hash --log $(TILE_BUILD)/logs/8_slew.log \
+		--inputs $(TILE_BUILD)/8_eco.odb $(TILE_BUILD)/reports/8_route_drc.rpt $(TILE_BACKEND) flow/common/eco.tcl \
+			flow/tile/slew.sh flow/tile/slew_patch.tcl \
+		--outputs $(TILE_BUILD)/8_slew.odb $(TILE_BUILD)/reports/8_slew_drc.rpt -- \
+		env TILE_OPENROAD="$(TILE_OPENROAD)" TILE_ROUTE_OPENROAD="$(TILE_ROUTE_OPENROAD)" flow/tile/slew.sh
+
+final-tile: slew-tile
 	@$(STAGE) --name final-tile --stamp $(TILE_BUILD)/9_final.hash --log $(TILE_BUILD)/logs/9_final.log \
-		--inputs $(TILE_BUILD)/8_eco.odb $(TILE_BACKEND) flow/common/eco.tcl flow/tile/final.tcl \
+		--inputs $(TILE_BUILD)/8_slew.odb $(TILE_BUILD)/reports/8_slew_drc.rpt $(TILE_BACKEND) flow/common/eco.tcl flow/tile/final.tcl \
 		--outputs $(foreach file,final.odb final.def final.v final.sdc final.spef final.gds,$(TILE_BUILD)/$(file)) -- \
 		sh -c '$(TILE_OPENROAD) flow/tile/final.tcl && \
 			python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
