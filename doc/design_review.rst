@@ -8,7 +8,7 @@ and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
 C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, C33
-to C35 in the mended design's top runs P18 and P19, and C36 to C38 in the second mend's runs T19 and P20.
+to C35 in the mended design's top runs P18 and P19, C36 to C38 in the second mend's runs T19 and P20, and C39 in its runs T20 and P21.
 Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
@@ -555,9 +555,21 @@ unless another run is named.
        limit at SS (worst 0.4026 ns on ``u_write_buffer.odd_word[5]``) to
        sign-off, and no stage failed on them.
      - high
-     - Open (``signoff/pending``). A patch on the routed database
-       (``flow/tile/slew_patch.tcl``) clears them in a scratch run but moves
-       the tile's views by up to 49 ps, so it waits for the next build of
-       both levels, as does a slew round after the timing repairs in the
-       tile's global route.
-     - run T19 (``runs/closure_9.rst``)
+     - Every stage that repairs timing repairs slew and load again last.
+       Both levels' global routes run slew rounds that end on a slew repair
+       and a reroute, and stop with an error if a pin is still over a limit;
+       placement and the tree's repair stage repair slew again after their
+       timing repairs.
+     - run T20 (``runs/closure_10.rst``)
+   * - C39
+     - Extraction of a routed tile reads some long nets over the slew limit
+       that the global route's estimate read inside it (run T20: 7 pins,
+       worst 359.8 ps, with none within 10% at global route), and leakage
+       recovery, which refused only new violators, took the driver of one of
+       them to RVT (``u_write_buffer.write_pointer[81]``: 320.1 to 393.5 ps).
+     - high
+     - Recovery leaves every driver of a net within 32 ps of the slew limit
+       alone. The tile's slew stage, after the ECO stage, buffers every net
+       that extraction reads within 20 ps of the limit and routes it again
+       (19 nets in T20); the tile's sign-off then passes ``electrical``.
+     - run T20 (``runs/closure_10.rst``)

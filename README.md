@@ -20,25 +20,22 @@ The design at the head of `main` is **not signed off**. Its RTL was mended
 twice so that every frame gives one `vtx_` word and one jet frame, in event
 order, after any burst outside the input contract, and so that results are
 exact again after the idle time that the specification gives (Storage and
-loss). One build of it, tile T19 and top P20, is recorded in
-`runs/closure_9.rst`:
+loss). Its build, tile T20 and top P21, is recorded in
+`runs/closure_10.rst`:
 
 | level | run, commit | verdict |
 |---|---|---|
-| vjet_tile | T19, tile stages at e582968, sign-off at 41ef81e | SIGNOFF OPEN: 27 checks pass, and `electrical` fails on 18 pins over the 0.32 ns slew limit at SS (worst 0.4026 ns on the write buffer's `odd_word[5]`), which `signoff/pending` lists; setup +6.5 ps at SS, hold +8.5 ps at FF, 15.35 mW, 41,578 cells placed (`runs/tile_signoff_13.txt`) |
-| vjet_top | P20 on T19, stages to ECO at f3ddd5f | not signed off, no final database: the route left no marker; the ECO stage read setup +15.1 ps and hold -7.4 ps at FF; the final stage's first hold-patch round (59 delay cells for flat hold at FF of -19.0 ps on the merger's head registers behind tiles 6 and 7) routed clean, and its second round read flat hold at FF of +1.9 ps and setup at SS of +11.2 ps in `func`, with two pins inside the patch's 4 ps margin, when the session was stopped |
+| vjet_tile | T20, tile stages at 4fa1ebf, sign-off at a32686a | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_14.txt`) |
+| vjet_top | P21 on T20, stages at 4fa1ebf | not signed off: the global route stopped on its slew check, with five leaf buffers of the register clock tree at 377 to 379 ps against the 0.32 ns limit (`runs/closure_10.rst`) |
 
-The tile's slew miss comes from its global route, which repairs slew before
-its setup and hold repairs and never after them (design review C38). A patch
-on the routed tile (`flow/tile/slew_patch.tcl`, outside the make flow, at
-8e370fa) clears it in a scratch run, but it moves the tile's timing views by
-up to 49 ps, and the top had been built on T19's views, so the patch waits
-for the next build of both levels. While the tile's run is open, the top's
-`levels` check cannot pass.
+Every stage that repairs timing repairs slew and load again last, the global
+routes stop on a pin over a limit, and the tile's slew stage buffers the long
+nets that extraction of the routed tile reads within 20 ps of the slew limit
+(design review C38 and C39).
 
 The mended design's earlier builds are recorded in `runs/closure_7.rst` (T18,
-P18) and `runs/closure_8.rst` (P19); their tops never reached a final
-database.
+P18), `runs/closure_8.rst` (P19) and `runs/closure_9.rst` (T19, P20); their
+tops never reached a final database, and T19 missed its slew limit.
 
 Release 1.2 (commit b804605) is the last design signed off at both levels,
 and every one of the project's own checks passed on it, but it carries the
