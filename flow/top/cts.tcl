@@ -357,6 +357,83 @@ proc relieve_feed_nets {block limit report} {
   return $copies
 }
 
+# Clock nets whose input pins' slew reaches limit_ps at the placement estimate, split in two: the sinks beyond
+# the widest gap in their distance from the driver move to a copy of the driver at their centroid.
+# In run P21 the builder hung 16 leaf buffers on clknet_4_3_0_clk_regs, 11 within 75 um of its BUFx24 and 5
+# about 130 um away; those 5 read 341 ps at the tree and 379 ps at global route, against the 320 ps limit,
+# and no repair touches a clock net. Distances are Manhattan, from the driver's origin to each sink pin's centre.
+proc split_slow_clock_nets {block limit_ps report} {
+  set stream [open $report w]
+  puts $stream "net\tworst_slew_ps\tsinks\tmoved\tgap_um\tcopy"
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $limit_ps} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      puts $stream "[$net getName]\t[format %.1f $worst]\t[llength $sinks]\t0\t-\tnone: no buffer driver or one sink"
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set ranked {}
+    foreach iterm $sinks {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < [llength $ranked]} {incr i} {
+      set step [expr {[lindex $ranked $i 0] - [lindex $ranked [expr {$i - 1}] 0]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set far [lrange $ranked $cut end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 3]
+    }
+    set number [incr ::clock_split_copies]
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$number"]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_split_$number"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts $stream [format "%s\t%.1f\t%d\t%d\t%.1f\t%s" [$net getName] $worst [llength $sinks] [llength $far] \
+      [expr {double($gap) / $dbu}] [$copy getName]]
+    incr copies
+  }
+  close $stream
+  return $copies
+}
+
 # the worst offset of the port registers from the mean, and how many lie beyond limit_ps
 # With a report, every port register's offsets at each corner and its clock net.
 proc port_register_offsets {clock registers limit_ps {report ""}} {
@@ -494,6 +571,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# Clock nets that reach 80% of the 320 ps slew limit here are split: the global route read the worst of run
+# P21 11% slower than this estimate, and only this stage changes clock nets.
+set splits [split_slow_clock_nets $block 256 $reports/6_cts_splits.rpt]
+puts "$splits clock nets split for slew"
+if {$splits} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # The hub's chains restitched in the order of the clock tree, each domain's flops cut into its chains
 # with their lengths kept; the subtrees at each branch follow the nearest neighbour. The repair runs in a session of its own: in this one, repair_design crashed on the
