@@ -96,3 +96,77 @@ T19's was 9.2 ps under (+6.5 against +15.7). The slew stage's reroute took
 the flow's setup from +15.7 to +12.1 ps, so the ECO stage's 15 ps margin,
 which allows for that gap, has 3.6 ps less in T20. The cause of the gap
 itself was not looked into in this run.
+
+Top P21
+-------
+
+The top started again from synthesis on T20's views, in the same make run.
+
+=====================  ======  =============================================
+top stage              min     result
+=====================  ======  =============================================
+synthesis              3.1
+floorplan, grid, scan  12.7
+placement              46.4    setup +49.0 ps, hold -37.1 ps, 59.7%; no
+                               pin over a slew or load limit after the
+                               last repair
+tree                   12.2    hold -69.3 ps at FF after repair (74 hold
+                               buffers, RSZ-0064); 5 clock pins over the
+                               slew limit
+global route           19.2    stopped by its slew check after four rounds
+=====================  ======  =============================================
+
+The global route's first estimate read setup -41.2 ps and hold -70.9 ps at
+FF. Its first slew round left 53 pins over a limit after the hold repair and
+the reroute; the second left 6, and the third and fourth did not move them,
+since they are clock pins, which no repair touches:
+
+.. code-block:: text
+
+   clkbuf_leaf_30_clk_regs/A             320.00  379.41  -59.41 (VIOLATED)
+   clkbuf_leaf_31_clk_regs/A             320.00  379.16  -59.16 (VIOLATED)
+   clkbuf_leaf_32_clk_regs/A             320.00  377.52  -57.52 (VIOLATED)
+   clkbuf_leaf_29_clk_regs/A             320.00  376.83  -56.83 (VIOLATED)
+   clkbuf_leaf_33_clk_regs/A             320.00  376.50  -56.50 (VIOLATED)
+   clkbuf_leaf_28_clk_regs/A             320.00  321.77   -1.77 (VIOLATED)
+
+The stage stopped with the error that 55201f7 added, as it should. The six
+leaf buffers hang on ``clknet_4_3_0_clk_regs``, where the tree builder put 16
+BUFx24 leaves under one BUFx24 at (185.3, 202.0) um: 11 lie within 75 um
+of it, between y = 212 and 270 um, and 5 at y = 329 to 333 um, about 130 um
+away. At the tree stage the same 5 read 340 to 342 ps on the placement
+estimate, and the late clock behind them explains the tree's hold miss: the
+worst hold path at FF, from tile 7's ``tjet_data[30]`` to the merger's
+``head_data[345]``, has the register's clock at 628.8 ps against the tile's
+223.2 ps, and that register hangs on ``clkbuf_leaf_32_clk_regs``, one of the
+five.
+
+The tree stage now splits every clock net whose input pins reach 80% of the
+limit (256 ps) on the placement estimate, after the tree is built and before
+the port registers are balanced (33e745e): the sinks beyond the widest gap
+in their distance from the driver move to a copy of the driver at their
+centroid. On P21's tree database, in a scratch session, it split
+``clknet_4_2_0_clk_regs`` (265.0 ps; 10 of 14 sinks, gap 69.7 um) and
+``clknet_4_3_0_clk_regs`` (341.9 ps; 5 of 16 sinks, gap 56.8 um), and no
+clock pin was then over the limit. The top ran again from the tree stage.
+
+From the tree stage on, with the split:
+
+=====================  ======  =============================================
+top stage              min     result
+=====================  ======  =============================================
+tree                   14.2    2 clock nets split (``runs``' scratch
+                               figures to the digit: 265.1 and 341.9 ps);
+                               port registers within 48.6 ps of the mean;
+                               hold -35.9 ps at FF after repair (63 hold
+                               buffers, RSZ-0064), the worst into a track
+                               bank's address; no pin over a slew or load
+                               limit
+global route           8.8     first estimate setup -40.0 ps, hold -18.1
+                               ps; one slew round, worst slew 16.9% inside
+                               its limit; setup +15.8 ps at SS in the clock
+                               group and -0.8 ps on one ``hclk`` to ``clk``
+                               crossing bound (``u_slave.index[2]`` to
+                               ``u_bridge.read_data[11]``); hold +14.9 ps
+                               at FF
+=====================  ======  =============================================
