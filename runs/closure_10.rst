@@ -155,8 +155,8 @@ From the tree stage on, with the split:
 =====================  ======  =============================================
 top stage              min     result
 =====================  ======  =============================================
-tree                   14.2    2 clock nets split (``runs``' scratch
-                               figures to the digit: 265.1 and 341.9 ps);
+tree                   14.2    the same 2 clock nets split as in the
+                               scratch session (265.1 and 341.9 ps);
                                port registers within 48.6 ps of the mean;
                                hold -35.9 ps at FF after repair (63 hold
                                buffers, RSZ-0064), the worst into a track
