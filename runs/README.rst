@@ -50,6 +50,7 @@ P19        ac18818   ECO          +15.4       0          -7.0 (FF)    0         
 T19        e582968   final        +6.5        0          +8.5 (FF)    0           0          8,351      closure_9.rst
 P20        f3ddd5f   ECO          +15.1       0          -7.4 (FF)    0           0          109,728    closure_9.rst
 T20        4fa1ebf   final        +2.6        0          +9.2 (FF)    0           0          8,356      closure_10.rst
+P21        33e745e   ECO          +15.3       0          -13.5 (FF)   0           0          109,747    closure_10.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -116,4 +117,6 @@ for P19: its final stage was stopped in its second hold-closure round.
 T20 and P21 are the build of the second mend with the tile's slew repaired in
 its flow (``closure_10.rst``), in the build folder of T19 and P20. T20's
 placement and tree give T19's figures to the digit; its figures are sign-off's
-(SIGNOFF PASS, 28 checks).
+(SIGNOFF PASS, 28 checks). P21's row gives the ECO stage's figures on the
+route's extraction with the tiles' views; its stages from the tree on ran at
+33e745e, and its final stage had not ended when the session stopped.

@@ -170,3 +170,43 @@ global route           8.8     first estimate setup -40.0 ps, hold -18.1
                                ``u_bridge.read_data[11]``); hold +14.9 ps
                                at FF
 =====================  ======  =============================================
+route                  52.2    0 markers (twelve threads, beside CI)
+ECO                    5.6     extracted: setup -0.5 ps (the same
+                               crossing bound) and hold -16.2 ps at FF
+                               before; +22.1 ps after the LVT swaps on
+                               late paths; recovery LVT 22.9% to 8.4%;
+                               setup +15.3 ps, hold -13.5 ps at FF after,
+                               no pin over a slew or load limit
+=====================  ======  =============================================
+
+The ECO stage's hold misses at FF (13 endpoints) are the merger's head
+registers behind tiles 6 and 7 (``head_data[298]`` to ``[300]`` from tile 6,
+``[338]`` and ``[346]`` from tile 7), as in P20, and ``scan_in[204]`` into
+``u_counters.u_jets.high[2]``. The global route's estimate read them at
++14.9 ps or better, so extraction took about 30 ps from these paths. They
+are the final stage's hold closure's to patch. The final stage was running
+its first round when this record was written, and the session ended before
+it could finish: P21 has no final database, and the top's sign-off, the own
+checks, ``--release`` and the hand-off did not run on it.
+
+CI
+--
+
+``bash .ci/run`` passed in a clean clone with an empty HOME at 4fa1ebf in
+3,740 s, beside the tile's sign-off and the top's placement, and at 33e745e
+in 3,877 s, beside the top's tree, global route and route.
+
+Open
+----
+
+- P21's final stage from its ECO database (hold closure, about 50 to 90
+  minutes a round), then the top's sign-off, the flat timing and the other
+  own checks, ``--release`` at both levels and the hand-off. ``scan_en`` and
+  ``test_mode`` in ``shift`` are met at the tile (T20's slack check) and not
+  yet judged at the top.
+- The top's global route reads the tile-to-merger hold paths about 30 ps
+  better than extraction does; the hold closure absorbs it, at the cost of
+  patch rounds.
+- The tile's sign-off setup slack is +2.6 ps; the slew stage's reroute took
+  3.6 ps of the ECO stage's margin.
+- Bench weaknesses and mutant survivors as listed in ``closure_9.rst``.

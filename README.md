@@ -26,7 +26,7 @@ loss). Its build, tile T20 and top P21, is recorded in
 | level | run, commit | verdict |
 |---|---|---|
 | vjet_tile | T20, tile stages at 4fa1ebf, sign-off at a32686a | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_14.txt`) |
-| vjet_top | P21 on T20, stages at 4fa1ebf | not signed off: the global route stopped on its slew check, with five leaf buffers of the register clock tree at 377 to 379 ps against the 0.32 ns limit (`runs/closure_10.rst`) |
+| vjet_top | P21 on T20, stages to the tree at 4fa1ebf, from the tree on at 33e745e | not signed off, no final database: the route left no marker; the ECO stage read setup +15.3 ps at SS and hold -13.5 ps at FF (the merger's head registers behind tiles 6 and 7), and the final stage's hold closure had not ended when the session stopped; the top's sign-off, own checks, `--release` and hand-off did not run on it (`runs/closure_10.rst`) |
 
 Every stage that repairs timing repairs slew and load again last, the global
 routes stop on a pin over a limit, and the tile's slew stage buffers the long
@@ -197,8 +197,10 @@ second build, its top placement taking 24.5 minutes. Without the ECO step it
 passed at 5f81924 in a clean clone with an empty HOME in 57.7 minutes
 (3,462 s), beside the mended design's clean build (`runs/closure_7.rst`), at 1362d8c in
 52.1 minutes (3,124 s), beside the top's route of run P19 (`runs/closure_8.rst`),
-and at d270cf4 in 63.6 minutes (3,815 s), beside the tile's layout and the
-top's placement of the second mend's build (`runs/closure_9.rst`).
+at d270cf4 in 63.6 minutes (3,815 s), beside the tile's layout and the
+top's placement of the second mend's build (`runs/closure_9.rst`), and at
+4fa1ebf (3,740 s) and 33e745e (3,877 s) beside the build of T20 and P21
+(`runs/closure_10.rst`).
 `make` builds the tile, `make gds-top` the top, and every stage is
 redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
