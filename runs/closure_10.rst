@@ -184,9 +184,11 @@ registers behind tiles 6 and 7 (``head_data[298]`` to ``[300]`` from tile 6,
 ``[338]`` and ``[346]`` from tile 7), as in P20, and ``scan_in[204]`` into
 ``u_counters.u_jets.high[2]``. The global route's estimate read them at
 +14.9 ps or better, so extraction took about 30 ps from these paths. They
-are the final stage's hold closure's to patch. The final stage was running
-its first round when this record was written, and the session ended before
-it could finish: P21 has no final database, and the top's sign-off, the own
+are the final stage's hold closure's to patch. In its first round the flat
+sessions in ``func`` read hold at FF -21.9 ps over 202,058 endpoints (47
+pins short of the patch's 4 ps margin), setup at SS +6.7 ps and hold at TT
++16.7 ps; the ``shift`` sessions were still running when this record was
+written, and the session ended before the stage could finish: P21 has no final database, and the top's sign-off, the own
 checks, ``--release`` and the hand-off did not run on it.
 
 CI
