@@ -5,6 +5,24 @@ source $flow_dir/../common/backend.tcl
 source $flow_dir/../common/checks.tcl
 
 source $flow_dir/routing.tcl
+
+# The clock pins of the registers whose hold paths start in a tile and read less than `slack` at either corner,
+# with each endpoint and its slack written to `report`.
+proc tile_fed_clock_pins {slack report} {
+  set pins {}
+  set stream [open $report w]
+  foreach path [find_timing_paths -from [get_cells -filter "ref_name == $::tile_master"] -path_delay min \
+                  -slack_max $slack -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+    if {[llength $clock] != 1} continue
+    puts $stream "[get_full_name $end] [format %.1f [get_property $path slack]]"
+    lappend pins $clock
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
 global_routing_layers
 global_route -congestion_report_file $reports/7_groute.congestion.rpt -verbose
 
@@ -24,7 +42,17 @@ for { set round 1 } { 1 } { incr round } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
   if { $round == 1 } {
     free_delay_cells
+    # extra hold margin at the registers fed by the tiles' outputs, taken off again after the repair
+    set tile_fed [tile_fed_clock_pins [expr {$hold_margin + $tile_output_hold_extra}] \
+                    $reports/7_groute.tile_fed.rpt]
+    puts "global route: [llength $tile_fed] registers fed by a tile get $tile_output_hold_extra ps more hold margin"
+    if { [llength $tile_fed] } {
+      set_clock_uncertainty -hold $tile_output_hold_extra $tile_fed
+    }
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+    if { [llength $tile_fed] } {
+      unset_clock_uncertainty -hold $tile_fed
+    }
   }
   repair_design -slew_margin 10 -cap_margin 10
   # the nets that repair changed, rerouted after legalization

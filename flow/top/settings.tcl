@@ -54,6 +54,11 @@ set macro_cluster_diameter 20
 set setup_margin 5
 # run P6 missed hold by 5 ps at FF on extracted parasitics with a margin of 10
 set hold_margin 15
+# Registers whose data comes straight from a tile's output pin get this much more hold margin in the global
+# route's repair. On runs P20 and P21 the merger's head registers behind tiles 6 and 7 read hold at +11.6 and
+# +14.9 ps or better on the global route's estimate, -7.4 and -16.2 ps on the route's extraction, and -19.0
+# and -21.9 ps in the final stage's flat sessions at FF, so each run needed hold-patch routes there.
+set tile_output_hold_extra 35
 
 # routing
 set routing_adjustment 0.25
