@@ -6,22 +6,66 @@ source $flow_dir/../common/checks.tcl
 
 source $flow_dir/routing.tcl
 
-# The clock pins of the registers whose hold paths start in a tile and read less than `slack` at either corner,
-# with each endpoint and its slack written to `report`.
-proc tile_fed_clock_pins {slack report} {
-  set pins {}
-  set stream [open $report w]
+# Delay cells at the registers whose hold paths start in a tile, placed beside the register so that the tile's
+# own driver keeps the long wire. Run P22's first global route gave these registers the same margin through hold
+# uncertainty at their clock pins, and repair_timing put its HB4xp67 cells at the tile's pins, where they drove
+# the wire to the merger: 74 pins read over the slew limit, up to 8.8 times it, and 2 were still over after
+# four rounds. Each register whose hold path from a tile reads under `target` gets up to three cells at its
+# input, each sized by the shortfall and timed again, while its setup slack at SS keeps four times the
+# shortfall over `setup_floor`. The pins, slacks and cells go to `report`; returns the number of cells.
+proc tile_hold_cell {shortfall} {
+  foreach {limit cell} {8 HB1xp67 16 HB2xp67 24 HB3xp67} {
+    if {$shortfall <= $limit} { return ${cell}_ASAP7_75t_R }
+  }
+  return HB4xp67_ASAP7_75t_R
+}
+proc patch_tile_fed_hold {target setup_floor report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # the pins and slacks are read before the next search frees the paths
+  set ends {}
   foreach path [find_timing_paths -from [get_cells -filter "ref_name == $::tile_master"] -path_delay min \
-                  -slack_max $slack -group_path_count 100000 -endpoint_path_count 1] {
+                  -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     if {[get_property $end is_port]} continue
-    set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
-    if {[llength $clock] != 1} continue
-    puts $stream "[get_full_name $end] [format %.1f [get_property $path slack]]"
-    lappend pins $clock
+    lappend ends $end [get_property $path slack]
   }
+  set stream [open $report w]
+  puts $stream "registers fed by a tile under [format %.1f $target] ps of hold: [expr {[llength $ends] / 2}]"
+  set count 0
+  set left 0
+  foreach {pin slack} $ends {
+    set name [get_full_name $pin]
+    set before $slack
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      puts $stream "$name: hold [format %.1f $slack] ps, a block's pin, left"
+      incr left
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set cells {}
+    set setup 1e6
+    while {$slack < $target && [llength $cells] < 3} {
+      set shortfall [expr {$target - $slack}]
+      set setup_path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+      set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
+      if {$setup - 4 * min($shortfall, 32.0) < $setup_floor} break
+      set cell [tile_hold_cell $shortfall]
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name tile_hold_$count -net_name tile_hold_net_$count
+      incr count
+      lappend cells [string map {_ASAP7_75t_R ""} $cell]
+      set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    }
+    if {$slack < $target} { incr left }
+    puts $stream "$name: hold [format %.1f $before] -> [format %.1f $slack] ps, setup [format %.1f $setup] ps,\
+      [expr {[llength $cells] ? [join $cells " "] : "no cell"}]"
+  }
+  puts $stream "delay cells: $count; registers still under [format %.1f $target] ps: $left"
   close $stream
-  return [lsort -unique $pins]
+  return $count
 }
 global_routing_layers
 global_route -congestion_report_file $reports/7_groute.congestion.rpt -verbose
@@ -42,17 +86,11 @@ for { set round 1 } { 1 } { incr round } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
   if { $round == 1 } {
     free_delay_cells
-    # extra hold margin at the registers fed by the tiles' outputs, taken off again after the repair
-    set tile_fed [tile_fed_clock_pins [expr {$hold_margin + $tile_output_hold_extra}] \
-                    $reports/7_groute.tile_fed.rpt]
-    puts "global route: [llength $tile_fed] registers fed by a tile get $tile_output_hold_extra ps more hold margin"
-    if { [llength $tile_fed] } {
-      set_clock_uncertainty -hold $tile_output_hold_extra $tile_fed
-    }
+    # more hold margin at the registers fed by the tiles' outputs, by delay cells beside them
+    set cells [patch_tile_fed_hold [expr {$hold_margin + $tile_output_hold_extra}] $setup_margin \
+                 $reports/7_groute.tile_fed.rpt]
+    puts "global route: $cells delay cells at registers fed by a tile, for $tile_output_hold_extra ps more hold margin"
     repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-    if { [llength $tile_fed] } {
-      unset_clock_uncertainty -hold $tile_fed
-    }
   }
   repair_design -slew_margin 10 -cap_margin 10
   # the nets that repair changed, rerouted after legalization
