@@ -8,7 +8,7 @@ and C1 to C12 in the records of runs T7 and P7 during closure, C13 to C16 in
 those of runs P8 to P10, C17 in those of runs P11 and P12, C18 to C26 in
 a clean rebuild of the release and the clean builds T13 and P13, C27 to
 C30 in the release 1.3 ECO's runs, C31 in release 1.2's two builds, C32 in a third build of its commit, C33
-to C35 in the mended design's top runs P18 and P19, C36 to C38 in the second mend's runs T19 and P20, and C39 in its runs T20 and P21.
+to C35 in the mended design's top runs P18 and P19, C36 to C38 in the second mend's runs T19 and P20, C39 in its runs T20 and P21, and C40 in its run P22.
 Each row gives
 the failing case, its severity, the fix and the test or run that covers it.
 The tests are runs of the top-level testbench (Vienne-JET verification)
@@ -573,3 +573,19 @@ unless another run is named.
        that extraction reads within 20 ps of the limit and routes it again
        (19 nets in T20); the tile's sign-off then passes ``electrical``.
      - run T20 (``runs/closure_10.rst``)
+   * - C40
+     - The top's global route repaired the hold of the merger's head
+       registers behind the tiles to its 15 ps margin, but the route's
+       extraction read them about 20 to 30 ps worse and the flat sessions
+       worse still (P20: +11.6, -7.4 and -19.0 ps; P21: +14.9,
+       -16.2 and -21.9 ps at FF), so each run needed hold-patch routes of 40
+       to 90 minutes in its final stage.
+     - medium
+     - The global route gives each register whose hold path starts in a
+       tile 35 ps more margin, by up to three delay cells at the register's
+       own input, so that the tile's driver keeps the long wire. A first
+       form, hold uncertainty at the registers' clock pins, let the repair
+       put the cells at the tiles' pins, and the stage stopped on its slew
+       check (74 pins over the limit). In P22: 294 cells for 281 registers;
+       after the route, the ECO stage read no head register short of hold.
+     - run P22 (``runs/closure_11.rst``)

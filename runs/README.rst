@@ -51,6 +51,8 @@ T19        e582968   final        +6.5        0          +8.5 (FF)    0         
 P20        f3ddd5f   ECO          +15.1       0          -7.4 (FF)    0           0          109,728    closure_9.rst
 T20        4fa1ebf   final        +2.6        0          +9.2 (FF)    0           0          8,356      closure_10.rst
 P21        33e745e   ECO          +15.3       0          -13.5 (FF)   0           0          109,747    closure_10.rst
+T21        3f78fa0   final        +2.6        0          +9.2 (FF)    0           0          8,356      closure_11.rst
+P22        3898b25   ECO          +15.2       0          -9.3 (FF)    0           0          109,768    closure_11.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -120,3 +122,10 @@ placement and tree give T19's figures to the digit; its figures are sign-off's
 (SIGNOFF PASS, 28 checks). P21's row gives the ECO stage's figures on the
 route's extraction with the tiles' views; its stages from the tree on ran at
 33e745e, and its final stage had not ended when the session stopped.
+
+T21 and P22 are the second mend built again from synthesis in an empty build
+folder (``closure_11.rst``). T21 repeats T20 in every stage figure and in
+sign-off's (SIGNOFF PASS, 28 checks). P22 repeats P21 to its tree; its
+global route, from 3898b25 on, gives the registers fed by a tile 35 ps more
+hold margin. Its row gives the ECO stage's figures on the route's extraction
+with the tiles' views.

@@ -20,22 +20,24 @@ The design at the head of `main` is **not signed off**. Its RTL was mended
 twice so that every frame gives one `vtx_` word and one jet frame, in event
 order, after any burst outside the input contract, and so that results are
 exact again after the idle time that the specification gives (Storage and
-loss). Its build, tile T20 and top P21, is recorded in
-`runs/closure_10.rst`:
+loss). Its latest build, tile T21 and top P22, is recorded in
+`runs/closure_11.rst`:
 
 | level | run, commit | verdict |
 |---|---|---|
-| vjet_tile | T20, tile stages at 4fa1ebf, sign-off at a32686a | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_14.txt`) |
-| vjet_top | P21 on T20, stages to the tree at 4fa1ebf, from the tree on at 33e745e | not signed off, no final database: the route left no marker; the ECO stage read setup +15.3 ps at SS and hold -13.5 ps at FF (the merger's head registers behind tiles 6 and 7), and the final stage's hold closure had not ended when the session stopped; the top's sign-off, own checks, `--release` and hand-off did not run on it (`runs/closure_10.rst`) |
+| vjet_tile | T21, 3f78fa0 (tile stages as T20's) | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_15.txt`); every figure equals T20's |
+| vjet_top | P22 on T21, global route on at 3898b25 | not signed off, no final database yet: the route left no marker; the ECO stage read setup +15.2 ps at SS and hold -9.3 ps at FF (two scan inputs into the first flop of a chain), and the final stage's hold closure was running when this was written; the top's sign-off, own checks, `--release` and hand-off have not run on it (`runs/closure_11.rst`) |
 
 Every stage that repairs timing repairs slew and load again last, the global
 routes stop on a pin over a limit, and the tile's slew stage buffers the long
 nets that extraction of the routed tile reads within 20 ps of the slew limit
-(design review C38 and C39).
+(design review C38 and C39). The top's global route gives the registers fed
+by a tile 35 ps more hold margin, by delay cells beside them (C40).
 
 The mended design's earlier builds are recorded in `runs/closure_7.rst` (T18,
-P18), `runs/closure_8.rst` (P19) and `runs/closure_9.rst` (T19, P20); their
-tops never reached a final database, and T19 missed its slew limit.
+P18), `runs/closure_8.rst` (P19), `runs/closure_9.rst` (T19, P20) and
+`runs/closure_10.rst` (T20, P21); their tops never reached a final database,
+and T19 missed its slew limit.
 
 Release 1.2 (commit b804605) is the last design signed off at both levels,
 and every one of the project's own checks passed on it, but it carries the
@@ -200,7 +202,8 @@ passed at 5f81924 in a clean clone with an empty HOME in 57.7 minutes
 at d270cf4 in 63.6 minutes (3,815 s), beside the tile's layout and the
 top's placement of the second mend's build (`runs/closure_9.rst`), and at
 4fa1ebf (3,740 s) and 33e745e (3,877 s) beside the build of T20 and P21
-(`runs/closure_10.rst`).
+(`runs/closure_10.rst`), and at 3f78fa0 (3,593 s) beside T21's sign-off and
+P22's placement (`runs/closure_11.rst`).
 `make` builds the tile, `make gds-top` the top, and every stage is
 redone when the content of its inputs changes. The build folder
 `build/` may be a link to a cache folder.
