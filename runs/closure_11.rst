@@ -39,6 +39,10 @@ minutes beside the top's synthesis and placement. Setup +2.6 ps at SS, hold
 layout's netlists, ``five_frames``, ``long_burst``, ``flood`` and
 ``recovery`` among them (24 items).
 
+``signoff run signoff/vjet_tile.toml --release -j 4`` on T21 at 3898b25 gives
+SIGNOFF PASS with 29 checks (``runs/tile_release_7.txt``), ``record`` among
+them, against the tile's rows of ``runs/signoff.csv``.
+
 Top P22
 -------
 
@@ -115,3 +119,29 @@ CI
 3,593 s, beside the end of T21's sign-off and P22's placement and tree. The
 commit after it, 3898b25, changes the top's global-route script, which CI
 does not run.
+
+Final stage
+~~~~~~~~~~~
+
+The final stage's hold closure (``flow/top/hold_closure.sh``) extracted the
+ECO stage's database and ran the six flat sessions of the whole chip, both
+netlists with their parasitics:
+
+=========  ==========  ==========  ===================================
+mode       corner      setup (ps)  hold (ps)
+=========  ==========  ==========  ===================================
+func       SS          +6.6        +39.2
+func       TT          +196.1      +21.6
+func       FF          +282.4      +11.2
+shift      SS          +62.6       +39.2
+shift      TT          +370.0      +21.6
+shift      FF          +545.2      +11.2
+=========  ==========  ==========  ===================================
+
+Every session passed, with no pin short of the flat patch margin of 4 ps.
+The patch also reads the top on the tiles' views with the flow's SDC, and
+there the two scan inputs of the ECO stage were short of its 8 ps margin, so
+round 0 put an HB3xp67 at ``u_counters.u_jets.high[2]/SI`` (17.3 ps short)
+and an HB2xp67 at ``u_vertex.gen_bank[3].u_tag_queue.data[111]/SI`` (13.5
+ps short) and routed 124 nets again. That incremental detailed route runs
+its iterations over the whole die.

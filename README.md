@@ -25,8 +25,8 @@ loss). Its latest build, tile T21 and top P22, is recorded in
 
 | level | run, commit | verdict |
 |---|---|---|
-| vjet_tile | T21, 3f78fa0 (tile stages as T20's) | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_15.txt`); every figure equals T20's |
-| vjet_top | P22 on T21, global route on at 3898b25 | not signed off, no final database yet: the route left no marker; the ECO stage read setup +15.2 ps at SS and hold -9.3 ps at FF (two scan inputs into the first flop of a chain), and the final stage's hold closure was running when this was written; the top's sign-off, own checks, `--release` and hand-off have not run on it (`runs/closure_11.rst`) |
+| vjet_tile | T21, 3f78fa0 (tile stages as T20's) | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_15.txt`); every figure equals T20's; `--release` at 3898b25: SIGNOFF PASS, 29 checks (`runs/tile_release_7.txt`) |
+| vjet_top | P22 on T21, global route on at 3898b25 | not signed off, no final database yet: the route left no marker; the ECO stage read setup +15.2 ps at SS and hold -9.3 ps at FF (two scan inputs into the first flop of a chain), and the final stage's first flat sessions of the whole chip passed all six (setup +6.6 ps at SS, hold +11.2 ps at FF), and its patch of those two inputs was being timed again when this was written; the top's sign-off, own checks, `--release` and hand-off have not run on it (`runs/closure_11.rst`) |
 
 Every stage that repairs timing repairs slew and load again last, the global
 routes stop on a pin over a limit, and the tile's slew stage buffers the long
