@@ -52,7 +52,7 @@ P20        f3ddd5f   ECO          +15.1       0          -7.4 (FF)    0         
 T20        4fa1ebf   final        +2.6        0          +9.2 (FF)    0           0          8,356      closure_10.rst
 P21        33e745e   ECO          +15.3       0          -13.5 (FF)   0           0          109,747    closure_10.rst
 T21        3f78fa0   final        +2.6        0          +9.2 (FF)    0           0          8,356      closure_11.rst
-P22        3898b25   ECO          +15.2       0          -9.3 (FF)    0           0          109,768    closure_11.rst
+P22        3898b25   final        +15.2       0          +8.1 (FF)    0           0          109,768    closure_11.rst
 =========  ========  ===========  ==========  =========  ===========  ==========  =========  =========  ===========
 
 The area of a tile run counts cells, taps and the bank. The area of a top
@@ -127,5 +127,5 @@ T21 and P22 are the second mend built again from synthesis in an empty build
 folder (``closure_11.rst``). T21 repeats T20 in every stage figure and in
 sign-off's (SIGNOFF PASS, 28 checks). P22 repeats P21 to its tree; its
 global route, from 3898b25 on, gives the registers fed by a tile 35 ps more
-hold margin. Its row gives the ECO stage's figures on the route's extraction
-with the tiles' views.
+hold margin. Its row gives the final stage's figures on the tiles' views; the
+flat check of the whole chip reads setup +6.6 ps at SS and hold +11.5 ps at FF.

@@ -145,3 +145,69 @@ round 0 put an HB3xp67 at ``u_counters.u_jets.high[2]/SI`` (17.3 ps short)
 and an HB2xp67 at ``u_vertex.gen_bank[3].u_tag_queue.data[111]/SI`` (13.5
 ps short) and routed 124 nets again. That incremental detailed route runs
 its iterations over the whole die.
+That route reached 0 violations in its sixth iteration, about 45 minutes in.
+
+Round 1 extracted the patched database and ran the six sessions again; all
+passed (func: setup +6.6 ps at SS, hold +11.5 ps at FF; shift: setup +63.0
+ps at SS, hold +11.5 ps at FF), and the patch found no pin short on either
+margin, so the stage ended on round 0's patched database. Its final report
+(``final.rpt``, on the tiles' views) reads setup +15.2 ps and hold +8.1 ps at
+FF, and its electrical check no pin over a slew or load limit. The stage took
+87.2 minutes. The layout picture is ``runs/top_route_8.png``.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On P22 and T21, at 3898b25, run as their make targets:
+
+- scan shift simulation through every chain, tile and top: PASS;
+- four-state simulation (``check-xprop``): PASS;
+- Vt mix, tile and top: PASS (top: the eight tiles at 0.1494 mW of TT
+  leakage each, 1.7217 mW in all);
+- flat timing of the whole chip, six sessions on the final databases' netlists
+  and parasitics: all PASS, with the figures of the hold closure's round 1
+  (func: setup +6.6 ps at SS, hold +11.5 ps at FF; shift: setup +63.0 ps at
+  SS, hold +11.5 ps at FF). The first session ran inside ``make
+  own-checks``; the make was stopped there for time and the other five were
+  run as their own targets, three at a time at two threads each;
+- the bad cases (``check-cases``): each failed as it must, and the target
+  exited 0;
+- floorplan checks of both levels: PASS, 0 checks missed.
+
+The top's sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vjet_top.toml -j 10 --record`` on P22, in the build's
+checkout at dac1d88 with ``signoff/pending`` empty, started when the GDS was
+written, beside the own checks and the hand-off. Every check that had ended
+when this record was written passed: lock, rebuilt, size, design, equiv,
+structure, bench (16 items), coverage, crossings, gatesim (24 items, the
+bench's cases on the layout's netlists), rtl, mutants, placement, power, lvs,
+grid, parasitics, electrical, slack (36 items), corners, ir and macros;
+antenna and frozen are not applicable. ``slack`` covers both modes at every
+corner, so ``scan_en`` and ``test_mode`` in ``shift``, timed against 3 ns on
+``clk`` and ``scan_en`` also on ``hclk``, are met at the top. The run's
+later checks (``routing``, ``drc`` and the constraint checks) and its
+verdict are not in this record.
+
+Hand-off
+~~~~~~~~
+
+``make views-tile-handoff views-top-handoff``, the twelve level sessions,
+``make timing-reports`` and ``make manifest`` ran in the same checkout
+(``runs/handoff_timing_6.txt``, ``runs/handoff_manifest_6.txt``). Every level
+session has 0 violators; the flat rows are the flat check's. The written
+``vjet_top_func.sdc`` carries the crossing bounds' reasons: from ``clk`` to
+``hclk`` the acknowledge enters a two-stage synchronizer and the read data
+are held, from ``hclk`` to ``clk`` the request does and the address and
+write data are held.
+
+Open
+----
+
+- The top's sign-off verdict (see above), and ``--release`` at the top,
+  which did not run.
+- The tile's sign-off setup slack is +2.6 ps.
+- The hold patch's incremental detailed route runs its iterations over the
+  whole die: about 45 minutes for 2 delay cells in P22.
+- Bench weaknesses and mutant survivors as listed in ``closure_9.rst``.

@@ -16,7 +16,7 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-The design at the head of `main` is **not signed off**. Its RTL was mended
+The design at the head of `main` is **not yet signed off at the top**: the tile is signed off, with `--release` too, and the top's sign-off had not ended when this was written. Its RTL was mended
 twice so that every frame gives one `vtx_` word and one jet frame, in event
 order, after any burst outside the input contract, and so that results are
 exact again after the idle time that the specification gives (Storage and
@@ -26,7 +26,16 @@ loss). Its latest build, tile T21 and top P22, is recorded in
 | level | run, commit | verdict |
 |---|---|---|
 | vjet_tile | T21, 3f78fa0 (tile stages as T20's) | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_15.txt`); every figure equals T20's; `--release` at 3898b25: SIGNOFF PASS, 29 checks (`runs/tile_release_7.txt`) |
-| vjet_top | P22 on T21, global route on at 3898b25 | not signed off, no final database yet: the route left no marker; the ECO stage read setup +15.2 ps at SS and hold -9.3 ps at FF (two scan inputs into the first flop of a chain), and the final stage's first flat sessions of the whole chip passed all six (setup +6.6 ps at SS, hold +11.2 ps at FF), and its patch of those two inputs was being timed again when this was written; the top's sign-off, own checks, `--release` and hand-off have not run on it (`runs/closure_11.rst`) |
+| vjet_top | P22 on T21, stages to the tree at 3f78fa0, from the global route on at 3898b25 | sign-off running when this was written, every check that had ended passing (22 of them, `slack` with both modes among them, so `scan_en` and `test_mode` are met in `shift`); the route and its hold patch left no marker; flow's final figures setup +15.2 ps at SS and hold +8.1 ps at FF on the tiles' views; `--release` not run (`runs/closure_11.rst`) |
+
+The project's own checks all pass on T21 and P22: scan shift through every
+chain at both levels, the four-state simulation, the Vt mix, flat timing of
+the whole chip in all six sessions (setup +6.6 ps at SS, hold +11.5 ps at FF
+in func), the bad cases and both floorplan checks. The hand-off views, timing
+reports and manifest were written from this build (`runs/handoff_timing_6.txt`,
+`runs/handoff_manifest_6.txt`), and its SDCs carry the corrected reasons of the
+`clk`/`hclk` bounds. A make in the build's checkout found every stage of both
+levels up to date with 3898b25.
 
 Every stage that repairs timing repairs slew and load again last, the global
 routes stop on a pin over a limit, and the tile's slew stage buffers the long
