@@ -183,12 +183,12 @@ written, beside the own checks and the hand-off. Every check that had ended
 when this record was written passed: lock, rebuilt, size, design, equiv,
 structure, bench (16 items), coverage, crossings, gatesim (24 items, the
 bench's cases on the layout's netlists), rtl, mutants, placement, power, lvs,
-grid, parasitics, electrical, slack (36 items), corners, ir and macros;
+grid, parasitics, electrical, slack (36 items), corners, ir, macros,
+clocks, constrained, exceptions, sdc and routing (6 items, no marker);
 antenna and frozen are not applicable. ``slack`` covers both modes at every
 corner, so ``scan_en`` and ``test_mode`` in ``shift``, timed against 3 ns on
 ``clk`` and ``scan_en`` also on ``hclk``, are met at the top. The run's
-later checks (``routing``, ``drc`` and the constraint checks) and its
-verdict are not in this record.
+``drc`` and the checks after it, and its verdict, are not in this record.
 
 Hand-off
 ~~~~~~~~

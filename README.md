@@ -26,7 +26,7 @@ loss). Its latest build, tile T21 and top P22, is recorded in
 | level | run, commit | verdict |
 |---|---|---|
 | vjet_tile | T21, 3f78fa0 (tile stages as T20's) | SIGNOFF PASS, 28 checks; setup +2.6 ps at SS, hold +9.2 ps at FF, port skew 42.9 ps, 15.36 mW, 41,612 cells placed, no router or DRC marker (`runs/tile_signoff_15.txt`); every figure equals T20's; `--release` at 3898b25: SIGNOFF PASS, 29 checks (`runs/tile_release_7.txt`) |
-| vjet_top | P22 on T21, stages to the tree at 3f78fa0, from the global route on at 3898b25 | sign-off running when this was written, every check that had ended passing (22 of them, `slack` with both modes among them, so `scan_en` and `test_mode` are met in `shift`); the route and its hold patch left no marker; flow's final figures setup +15.2 ps at SS and hold +8.1 ps at FF on the tiles' views; `--release` not run (`runs/closure_11.rst`) |
+| vjet_top | P22 on T21, stages to the tree at 3f78fa0, from the global route on at 3898b25 | sign-off running when this was written, every check that had ended passing (27 of them, `routing` and `slack` with both modes among them, so `scan_en` and `test_mode` are met in `shift`); the route and its hold patch left no marker; flow's final figures setup +15.2 ps at SS and hold +8.1 ps at FF on the tiles' views; `--release` not run (`runs/closure_11.rst`) |
 
 The project's own checks all pass on T21 and P22: scan shift through every
 chain at both levels, the four-state simulation, the Vt mix, flat timing of
